@@ -5,6 +5,7 @@ SIGNOFF_CORES ?= 10
 TILE_PLACED = build/smp_tile/results/asap7/smp_tile/base/3_place.odb
 TOP_SYNTH = build/smp_top/results/asap7/smp_top/base/1_2_yosys.v
 
+.PHONY: signoff signoff-build signoff-levels signoff-own handoff flat-timing scan-final check-final vt-final
 .PHONY: all help model-test tables tables-check cases bench mutants coverage early vt-mix check-tile reset-sim scan-tile ci ci-sources ci-flow
 
 all: tile-place top-place
@@ -17,6 +18,8 @@ help:
 	@echo "top-place   top flow to detailed placement (top-synth, top-floorplan, ... top-final)"
 	@echo "early       signoff --early on the placed tile and the synthesized top"
 	@echo "ci          everything that continuous integration runs"
+	@echo "signoff     both levels from synthesis to GDS, signoff at each level and the own checks"
+	@echo "handoff     GDS, LEF, Liberty, netlist, SPEF and SDC of both levels in build/handoff"
 
 include flow/smp_tile.mk
 include flow/smp_top.mk
@@ -66,9 +69,10 @@ scan-tile: tile-place
 # Vt mix and TT leakage of a level's database, against the specification's shares
 VT_TILE_DB ?= build/smp_tile/results/asap7/smp_tile/base/3_place.odb
 VT_TOP_DB ?= build/smp_top/results/asap7/smp_top/base/3_place.odb
+VT_TOP_VIEWS ?= build/smp_top/tileviews
 vt-mix:
 	VT_DATABASE=$(VT_TILE_DB) openroad -exit -no_splash scripts/vt_mix.tcl
-	VT_DATABASE=$(VT_TOP_DB) VT_EXTRA_LIBS=build/smp_top/tileviews/smp_tile_typical.lib \
+	VT_DATABASE=$(VT_TOP_DB) VT_EXTRA_LIBS=$(VT_TOP_VIEWS)/smp_tile_typical.lib \
 	  openroad -exit -no_splash scripts/vt_mix.tcl
 
 check-tile: tile-place
@@ -83,6 +87,62 @@ ci:
 	echo "ci: source checks exit $$sources, flow exit $$flow"; \
 	test $$sources -eq 0 -a $$flow -eq 0
 
-ci-sources: tables-check model-test reset-sim bench mutants
+ci-sources: tables-check model-test reset-sim bench mutants coverage
 
 ci-flow: check-tile scan-tile early
+
+# Sign-off from a clean checkout: every level to GDS, the signoff command at
+# each level, then the own checks. The top takes the routed tile's views.
+TILE_FINAL = build/smp_tile/results/asap7/smp_tile/base
+TOP_FINAL = build/smp_top/results/asap7/smp_top/base
+
+signoff:
+	$(MAKE) --no-print-directory signoff-build
+	$(MAKE) --no-print-directory signoff-levels
+	$(MAKE) --no-print-directory signoff-own
+
+signoff-build:
+	$(MAKE) --no-print-directory tile-views ORFS_NUM_CORES=8
+	$(MAKE) --no-print-directory top-final TILE_VIEW_STAGE=final ORFS_NUM_CORES=8
+
+signoff-levels:
+	signoff run signoff/smp_tile.toml --record -j $(SIGNOFF_CORES)
+	signoff run signoff/smp_top.toml --record -j $(SIGNOFF_CORES)
+
+signoff-own: reset-sim flat-timing scan-final check-final vt-final
+
+# Flat timing of the top with every tile's netlist and parasitics inside
+flat-timing:
+	python3 scripts/flat_timing.py --selftest
+	python3 scripts/flat_timing.py
+
+# Scan shift through every chain of the final netlists
+scan-final:
+	python3 scripts/scan_sim.py --selftest smp_tile $(TILE_FINAL)/6_final.odb
+	python3 scripts/scan_sim.py smp_tile $(TILE_FINAL)/6_final.odb
+	python3 scripts/scan_sim.py --block smp_tile=$(TILE_FINAL)/6_final.odb smp_top $(TOP_FINAL)/6_final.odb
+
+# Utilization, channels, pins, orientation and chains of the routed levels
+check-final:
+	openroad -python -exit scripts/check_placed.py smp_tile $(TILE_FINAL)/6_final.odb
+	openroad -python -exit scripts/check_placed.py smp_top $(TOP_FINAL)/6_final.odb
+
+# Vt mix and TT leakage after recovery, against the specification's shares
+vt-final:
+	$(MAKE) --no-print-directory vt-mix VT_TILE_DB=$(TILE_FINAL)/6_final.odb VT_TOP_DB=$(TOP_FINAL)/6_final.odb \
+	  VT_TOP_VIEWS=build/smp_tile/views
+
+# Hand-off views of both levels, from the routed databases
+HANDOFF = build/handoff
+handoff: top-views
+	for level in smp_tile smp_top; do \
+	  mkdir -p $(HANDOFF)/$$level; \
+	  results=build/$$level/results/asap7/$$level/base; \
+	  cp $$results/6_final.gds $(HANDOFF)/$$level/$$level.gds || exit 1; \
+	  cp $$results/$$level.lef $(HANDOFF)/$$level/$$level.lef || exit 1; \
+	  cp $$results/6_final.v $(HANDOFF)/$$level/$$level.v || exit 1; \
+	  cp $$results/6_final.spef $(HANDOFF)/$$level/$$level.spef || exit 1; \
+	  cp build/$$level/views/$${level}_*.lib $(HANDOFF)/$$level/ || exit 1; \
+	  cp constraints/$$level/*.sdc $(HANDOFF)/$$level/ || exit 1; \
+	done
+	ls -l $(HANDOFF)/*

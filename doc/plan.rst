@@ -137,5 +137,23 @@ pins with the tile's own power from its sign-off run.
 Status
 ------
 
-RTL freeze has not been declared. The RTL passes every run of the top-level testbench at K = 8. The tile has been placed,
-and the top is being brought through its floorplan. Routing, the clock trees and sign-off are still to come.
+RTL freeze is declared at the commit that adds this section. Every RTL change after it needs a reason from a report, a
+review or a failing test. The RTL passes every run of the top-level testbench at ``LIST_DEPTH`` = 8, and coverage is at
+99.4% of lines and 99.2% of branches at the top.
+
+The die outline is fixed with the freeze. The tile is 77.0 um wide, and its height of 92.88 um comes from the synthesized
+area at 62% utilization. The width is eight tiles, seven 9.990 um channels and two 5.022 um margins. The height is two
+tiles, the 129.870 um spine and two 1.890 um margins, so the die is 695.974 x 319.410 um (2.18:1), an area of
+222,301.1 um\ :sup:`2`. The top implementation guide gives each of these sizes with its reason.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Outline
+     - Value
+   * - Width
+     - 695.974 um = 2 x 5.022 + 8 x 77.0 + 7 x 9.990
+   * - Height
+     - 319.410 um = 2 x 1.890 + 2 x 92.88 + 129.870
+   * - Area (``die_area_um2``)
+     - 222,301.1

@@ -14,7 +14,7 @@ export TILE_FAST_LIB = $(TILE_PLACED_VIEWS)/smp_tile_fast.lib
 export TILE_GDS =
 endif
 
-.PHONY: top-tile-views top-synth top-floorplan top-place top-cts top-route top-final top-ir top-check
+.PHONY: top-tile-views top-synth top-floorplan top-place top-cts top-grt top-route top-final top-views top-ir top-check
 
 $(TILE_PLACED_VIEWS)/smp_tile_slow.lib: build/smp_tile/results/asap7/smp_tile/base/3_place.odb flow/smp_top/tile_views.tcl
 	mkdir -p $(TILE_PLACED_VIEWS)
@@ -37,11 +37,23 @@ top-place: top-floorplan
 top-cts: top-place
 	$(call orfs_make,smp_top,cts)
 
-top-route: top-cts
+# Global route alone, to judge congestion before the detailed route
+top-grt: top-cts
+	$(call orfs_make,smp_top,grt)
+
+top-route: top-grt
 	$(call orfs_make,smp_top,route)
 
 top-final: top-route
 	$(call orfs_make,smp_top,finish)
+
+# Timing views and abstract of the routed top, one corner a session
+TOP_VIEWS = build/smp_top/views
+top-views: top-final
+	for corner in slow typical fast; do \
+	  $(call orfs_make,smp_top,run RUN_SCRIPT=flow/common/write_views.tcl \
+	    RUN_LOG_NAME_STEM=7_views_$$corner VIEW_CORNER=$$corner VIEW_DIR=$(TOP_VIEWS)) || exit 1; \
+	done
 
 # Static IR drop of the placed top, fed at the bumps
 top-ir: top-place

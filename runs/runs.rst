@@ -73,3 +73,14 @@ Overflow and DRC are blank where the run stopped before global or detailed routi
      -
      - 
      - r04_top_ir
+   * - r05
+     - (this commit)
+     - ``smp_top``
+     - clock tree, stopped in hold repair (RSZ-0060)
+     - -165.2
+     - -753.5
+     - -48.7
+     -
+     -
+     -
+     - r05_top_clock

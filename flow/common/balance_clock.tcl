@@ -50,9 +50,29 @@ proc balance_group {pin} {
 # Sort the register clock pins into their groups
 set ::balance_members {}
 foreach pin [all_registers -edge_triggered -clock_pins] {
+  if {[[[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster] isBlock]} {
+    continue
+  }
   set group [balance_group $pin]
   if {$group ne ""} {
     dict lappend ::balance_members $group [get_full_name $pin]
+  }
+}
+
+# Clock pins of SRAMs and hardened blocks, where the level gives the offset
+# from the pin to the registers behind it
+set ::balance_offsets {}
+if {[info procs ::balance_macro_offset] ne ""} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    # Delay each such pin alone, since its leaf buffer may feed clock gates too
+    set pin [get_full_name [get_pins [$inst getName]/clk]]
+    dict lappend ::balance_members [list [$inst getName] $pin] $pin
+    foreach corner $::balance_corners {
+      dict set ::balance_offsets $pin $corner [::balance_macro_offset [get_pins $pin] $corner]
+    }
   }
 }
 
@@ -69,7 +89,11 @@ proc balance_means {group} {
       if {![dict exists $sums $corner]} {
         dict set sums $corner 0.0
       }
-      dict set sums $corner [expr {[dict get $sums $corner] + 1e12 * $time}]
+      set offset 0.0
+      if {[dict exists $::balance_offsets [get_full_name $pin] $corner]} {
+        set offset [dict get $::balance_offsets [get_full_name $pin] $corner]
+      }
+      dict set sums $corner [expr {[dict get $sums $corner] + 1e12 * $time + $offset}]
     }
   }
   return [dict map {corner sum} $sums {expr {$sum / [llength $pins]}}]
@@ -125,8 +149,8 @@ proc balance_insert {pin_name cell} {
   set inst [odb::dbInst_create $block [[ord::get_db] findMaster $cell] $name]
   set net [odb::dbNet_create $block "${name}_net"]
   $net setSigType CLOCK
-  set box [[$load getInst] getBBox]
-  $inst setLocation [$box xMin] [$box yMin]
+  lassign [$load getAvgXY] found x y
+  $inst setLocation $x $y
   $inst setPlacementStatus PLACED
   [$inst findITerm A] connect $upstream
   $load disconnect
@@ -176,6 +200,13 @@ proc balance_variants {cell} {
 }
 
 set ::balance_targets [balance_report before]
+set latest {}
+foreach group [dict keys $::balance_members] {
+  lappend latest [list [expr {-[balance_shortfall $group]}] [lindex $group 0]]
+}
+foreach entry [lrange [lsort -real -decreasing -index 0 $latest] 0 4] {
+  puts [format "Clock balance: %s is %.1f ps from the latest" [lindex $entry 1] [lindex $entry 0]]
+}
 set ::balance_inserted {}
 set ::balance_count 0
 

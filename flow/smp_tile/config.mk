@@ -53,3 +53,6 @@ export CTS_BALANCE_TOLERANCE = 2
 
 # Scan
 export SCAN_CHAINS = 8
+
+# Final report, after Vt recovery on the routed tile
+export PRE_FINAL_REPORT_TCL = $(FLOW_COMMON)/vt_recover.tcl

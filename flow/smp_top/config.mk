@@ -48,6 +48,23 @@ export IO_PLACER_V = M5
 export PLACE_DENSITY = 0.45
 export POST_GLOBAL_PLACE_TCL = $(FLOW_LEVEL)/scan_stitch.tcl
 
+# Clock tree
+# The SRAM clock pins leave the tree for its build and join the register tree
+# after it (pre_cts.tcl, post_cts.tcl). The tiles' clock pins form the macro
+# tree, which the builder makes early by the tiles' insertion delay from
+# their timing views.
+export PRE_CTS_TCL = $(FLOW_LEVEL)/pre_cts.tcl
+export POST_CTS_TCL = $(FLOW_LEVEL)/post_cts.tcl
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+
+# Balance every gate, leaf buffer and tile pair to the latest group, as in the
+# tile, with the tiles' registers at the pin plus the tile's insertion delay
+export CTS_BALANCE_CELLS = BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R \
+	HB1xp67_ASAP7_75t_SL HB1xp67_ASAP7_75t_L HB1xp67_ASAP7_75t_R \
+	HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
+export CTS_GATE_CELLS = ICG*
+export CTS_BALANCE_TOLERANCE = 2
+
 # Final report
 export PRE_FINAL_REPORT_TCL = $(FLOW_LEVEL)/final_report.tcl
 
