@@ -191,6 +191,20 @@ that the scan paths are repaired for hold at 1.111 ns. Paths from ``scan_en`` th
 has to settle within one shift cycle. Timing views of the tile are written with ``SDC_TIMING_VIEW`` set, which leaves the
 driver off the clock port.
 
+Vt recovery
+-----------
+
+Synthesis and repair use SLVT and LVT cells freely, so the routed tile is brought to the specification's Vt mix in
+``make tile-final``. ``flow/common/vt_recover.tcl`` runs in a session of its own on ``6_1_fill.odb``. It extracts the
+routed wires, loads them at both corners, and moves every standard cell outside the clock tree to RVT, or an SLVT cell
+to LVT, where the paths through the cell keep 15 ps of setup slack at SS (``VT_SETUP_MARGIN``). It moves all candidates
+at once, reads the parasitics again, and takes back the cells whose paths miss the margin, round by round, because a new
+master drops the extracted parasitics of the cell's nets. The RVT XOR2, XNOR2 and HAxp5 cells have different timing arcs
+in their SS and FF views, so those cells move to LVT only. The moves go to ``vt_moves.tcl`` in the results folder, and
+``flow/common/vt_apply.tcl`` applies them at the start of the final report, which then writes the database, netlist,
+SPEF and GDS. The three Vt of a cell share one layout, so no routing changes. ``make vt-mix`` with
+``VT_TILE_DB`` set reports the shares and the leakage at TT of any database.
+
 Checking a placed tile
 ----------------------
 

@@ -406,3 +406,99 @@ placed tile into ``build/smp_top/tileviews/``, one corner a session (``TILE_VIEW
 
    make top-place
    TILE_POWER_MW=48 make top-ir
+
+Flat timing
+-----------
+
+The top's flow times the tiles through their timing views. Once both levels are routed, ``make signoff`` also times
+the whole hierarchy flat with ``scripts/flat_timing.py``: the routed top with each of its sixteen tiles replaced by
+the tile's own gate-level netlist and extracted wires. Paths that cross a tile edge are then timed through the real
+cells and wires on both sides, and each tile's clock tree hangs on the top's tree as it does on silicon.
+
+The script runs one OpenSTA (``sta``) session for each mode and corner, four side by side with one thread each. A
+session loads one corner only: the platform's SS files of all three Vt flavours for ``slow``, the FF files for
+``fast``, and the SRAM's typical view, which the SDC derates. It reads the top's SPEF first and then the tile's SPEF
+once into every instance, because a net read at the top replaces whatever a tile has added to it. The mode's SDC is
+read with ``::clock_tree_built`` set and the clocks propagated, as for the views of the routed top. OpenROAD can't
+stand in for ``sta`` here, since its SPEF reader leaves the nets that cross into a tile without wires.
+
+.. list-table:: Inputs
+   :header-rows: 1
+   :widths: 22 48 30
+
+   * - Input
+     - Default
+     - Variable
+   * - Top netlist and wires
+     - ``6_final.v`` and ``6_final.spef`` in ``build/smp_top/results/asap7/smp_top/base/``
+     - ``FLAT_TOP_NETLIST``, ``FLAT_TOP_SPEF``
+   * - Tile netlist and wires
+     - ``6_final.v`` and ``6_final.spef`` in ``build/smp_tile/results/asap7/smp_tile/base/``
+     - ``FLAT_TILE_NETLIST``, ``FLAT_TILE_SPEF``
+   * - Cells
+     - ``SLOW_LIB_FILES`` and ``FAST_LIB_FILES`` as the flow sets them
+     -
+   * - SRAM view
+     - ``fakeram_256x128.lib`` of the platform
+     - ``FLAT_SRAM_LIB``
+   * - Constraints
+     - ``constraints/smp_top/func.sdc`` and ``shift.sdc``
+     -
+   * - Results
+     - ``build/flat_timing/``
+     - ``FLAT_TIMING_DIR`` or ``--out``
+
+.. list-table:: Checks of every mode and corner
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Check
+     - Fails when
+   * - Wires
+     - A driver with loads has no extracted wires, or a net has wires on only part of it. Drivers without a load, such
+       as the clock tree's dummy loads and buffers whose loads were removed, have no wires to read and are counted
+       in the summary.
+   * - Setup and hold
+     - Any slack is negative.
+   * - Completeness
+     - The session fails or runs past an hour, its log shows an error or a warning other than the kit's own, the top
+       holds other than sixteen linked tiles, a report or a figure is missing or unparsed, or the worst path in a
+       report is not the one that the figures name.
+
+Each run writes its folder, for example ``build/flat_timing/func_slow/``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - File
+     - Content
+   * - ``annotation.rpt``
+     - Every driver without wires, and every driver with wires on only part of its net
+   * - ``unannotated_loads.txt``
+     - The loads of each driver without wires
+   * - ``setup.rpt``, ``hold.rpt``
+     - The five worst endpoints of each path group, with the clock paths expanded
+   * - ``figures.txt``
+     - Worst and total negative slack and the violating endpoints of setup and hold
+   * - ``session.log``, ``session.cmd``
+     - The session's output, and its command and settings
+
+The summary prints one line per mode and corner, ends with the count of passed and failed runs, and is kept in
+``build/flat_timing/summary.txt``. You run the selftest first, then the check::
+
+   python3 scripts/flat_timing.py --selftest
+   python3 scripts/flat_timing.py
+
+The selftest times a small top with two tiles from ``tests/cases/flat_timing/``. The clean copy must pass, and each of
+these must fail: the SPEF of ``u_tile_1`` left out, the clock period cut from 300 to 120 ps, the tile netlist missing,
+and a figure deleted from a finished run.
+
+Before the top is routed, you can try the check on another stage of the top. ``--estimate-top`` writes the netlist of
+a database and its wires estimated from placement into ``build/flat_dev/``, and ``--ideal-clocks`` keeps the clocks
+ideal for a database without a clock tree. Neither is a sign-off result, and the summary says so.
+
+On the placed top with estimated wires, a session with ideal clocks took about four minutes and 4.3 GB, four side by
+side with one thread each. With propagated clocks, which is how ``make signoff`` runs, one session took nine minutes
+on four threads and 11.5 GB. The placed top has no clock tree, so the routed top's figures will differ. The script
+starts fewer sessions side by side when less than 12 GB a session is available, and says so.

@@ -26,7 +26,14 @@ tile-grt: tile-cts
 tile-route: tile-grt
 	$(call orfs_make,smp_tile,route)
 
+# Final stage: fill, the Vt moves chosen in a session of their own, then the
+# final report (which applies them) and the GDS
 tile-final: tile-route
+	$(call orfs_make,smp_tile,$(TILE_RESULTS)/6_1_fill.odb $(TILE_RESULTS)/6_1_fill.sdc)
+	if [ ! $(TILE_RESULTS)/vt_moves.tcl -nt $(TILE_RESULTS)/6_1_fill.odb ]; then \
+	  rm -f build/smp_tile/logs/asap7/smp_tile/base/6_report.log; \
+	  $(call orfs_make,smp_tile,run RUN_SCRIPT=flow/common/vt_recover.tcl RUN_LOG_NAME_STEM=6_vt_recover) || exit 1; \
+	fi
 	$(call orfs_make,smp_tile,finish)
 
 # Timing views for the top: Liberty of each corner, each in a session of its

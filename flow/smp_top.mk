@@ -44,7 +44,14 @@ top-grt: top-cts
 top-route: top-grt
 	$(call orfs_make,smp_top,route)
 
+# Final stage: fill, the Vt moves chosen in a session of their own, then the
+# final report (which applies them) and the GDS
 top-final: top-route
+	$(call orfs_make,smp_top,$(TOP_RESULTS)/6_1_fill.odb $(TOP_RESULTS)/6_1_fill.sdc)
+	if [ ! $(TOP_RESULTS)/vt_moves.tcl -nt $(TOP_RESULTS)/6_1_fill.odb ]; then \
+	  rm -f build/smp_top/logs/asap7/smp_top/base/6_report.log; \
+	  $(call orfs_make,smp_top,run RUN_SCRIPT=flow/common/vt_recover.tcl RUN_LOG_NAME_STEM=6_vt_recover) || exit 1; \
+	fi
 	$(call orfs_make,smp_top,finish)
 
 # Timing views and abstract of the routed top, one corner a session

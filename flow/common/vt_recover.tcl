@@ -1,10 +1,14 @@
 # Vt recovery on the routed database
 
-# Move standard cells from SLVT and LVT to RVT, and from SLVT to LVT where
-# RVT is too slow, while every path through the cell keeps VT_SETUP_MARGIN
-# of setup slack at the slow corner. Clock tree cells keep their Vt, so the
-# tree's skew is unchanged. The masters of one cell in the three Vt share
-# their layout, so the routing stands.
+# This session decides which standard cells move from SLVT and LVT to RVT,
+# or from SLVT to LVT where RVT is too slow, while every path through the
+# cell keeps VT_SETUP_MARGIN of setup slack at the slow corner. It writes the
+# moves for vt_apply.tcl, which the final report sources, and no database,
+# because the extraction rewrites the database's wires. Clock tree cells
+# keep their Vt, so the tree's skew is unchanged. The three Vt of a cell
+# share one layout, so the routing stands.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 6_1_fill.odb 6_1_fill.sdc
 set margin [expr {[info exists ::env(VT_SETUP_MARGIN)] ? $::env(VT_SETUP_MARGIN) : 15.0}]
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -151,3 +155,13 @@ puts "Vt recovery: $moved cells moved"
 
 vt_status after
 file delete $spef
+
+# Write the moves
+set list [open $::env(RESULTS_DIR)/vt_moves.tcl w]
+puts $list "# Vt moves, written by flow/common/vt_recover.tcl"
+foreach entry $swapped {
+  set inst [lindex $entry 0]
+  puts $list [list vt_move [$inst getName] [[$inst getMaster] getName]]
+}
+close $list
+puts "Vt recovery: $moved moves in $::env(RESULTS_DIR)/vt_moves.tcl"

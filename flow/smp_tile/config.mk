@@ -55,4 +55,4 @@ export CTS_BALANCE_TOLERANCE = 2
 export SCAN_CHAINS = 8
 
 # Final report, after Vt recovery on the routed tile
-export PRE_FINAL_REPORT_TCL = $(FLOW_COMMON)/vt_recover.tcl
+export PRE_FINAL_REPORT_TCL = $(FLOW_COMMON)/vt_apply.tcl

@@ -6,4 +6,4 @@ set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
 
 # Bring the routed top to the Vt mix
-source $::env(FLOW_COMMON)/vt_recover.tcl
+source $::env(FLOW_COMMON)/vt_apply.tcl

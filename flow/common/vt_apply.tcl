@@ -1,0 +1,15 @@
+# Vt moves on the routed database
+
+# Apply the moves that vt_recover.tcl chose for this database
+proc vt_move {name master} {
+  set inst [[ord::get_db_block] findInst $name]
+  if {$inst eq "NULL"} {
+    error "vt_apply: no instance $name"
+  }
+  $inst swapMaster [[ord::get_db] findMaster $master]
+  incr ::vt_moved
+}
+
+set ::vt_moved 0
+source $::env(RESULTS_DIR)/vt_moves.tcl
+puts "vt_apply: $::vt_moved cells moved"
