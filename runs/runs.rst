@@ -84,3 +84,14 @@ Overflow and DRC are blank where the run stopped before global or detailed routi
      -
      -
      - r05_top_clock
+   * - r06
+     - (this commit)
+     - ``smp_tile``
+     - Vt recovery on the routed tile, final, GDS, views
+     - +16.5
+     - 0
+     - +9.6
+     - 0
+     -
+     - 4,440
+     - r06_tile_vt

@@ -10,8 +10,8 @@ smp_tile,excepted_endpoints,0
 smp_tile,exceptions,2
 smp_tile,hold_slack_ns,0.009583
 smp_tile,period_ns,1.111
-smp_tile,power_mw,7.4445
-smp_tile,setup_slack_ns,0.040632
+smp_tile,power_mw,7.18103
+smp_tile,setup_slack_ns,0.01648
 smp_tile,synth_cells,30333
 smp_tile,timed_endpoints,16198
 smp_tile,wire_length_um,122615

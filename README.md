@@ -9,10 +9,14 @@ of one hardened tile (`smp_tile`) around a top level (`smp_top`) with ten SRAMs,
 
 The routed tile is in `runs/smp_tile_layout.png`.
 
-The design is **not signed off**. The tile has been taken to GDS, and its full `signoff` run (`signoff run
-signoff/smp_tile.toml --record` on the build of run r02) gives SIGNOFF PASS for `smp_tile`. That run was made on a build
-tree, not by `make signoff` from a clean checkout, which does not exist yet. The top is placed on its floorplan and meets the placement timing
-target; its clock tree, routing and sign-off are the next stage. The table below says what is closed and what is open.
+The design is **not signed off**. The tile has been taken to GDS and brought to the Vt mix, and its full `signoff` run
+(`signoff run signoff/smp_tile.toml --record` on the build of run r06) gives SIGNOFF PASS for `smp_tile`. That run was
+made on a build tree, not by `make signoff` from a clean checkout. `make signoff` now exists (both levels to GDS, `signoff` at each level,
+then the own checks), but it has not been run through, because the top has no clock tree yet: its first tree (run r05)
+balances the clock at SS but leaves 77 to 93 ps of spread at FF, and hold repair runs out of buffers. The table below says
+what is closed and what is open.
+
+RTL freeze is declared. The die outline is 695.974 x 319.410 um (2.18:1, 222,301.1 um2), derived in `doc/plan.rst`.
 
 ## Targets and results
 
@@ -20,8 +24,9 @@ target; its clock tree, routing and sign-off are the next stage. The table below
 |---|---|---|---|---|
 | Testbench on RTL, both levels | every run passes | 12 of 12 runs pass, 7 s | closed | `make bench`, commit cb02f79 |
 | Coverage, top | 90% lines and branches | 99.4% lines, 99.2% branches | closed | signoff coverage, commit ea3c37e |
+| Coverage, tile | 90% lines and branches | 98.6% lines, 97.8% branches | closed | `make coverage`, commit 192a7cf |
 | Mutants, top | 26 of 30, 14 of 20 control | 28 of 30, 18 of 20 | closed | signoff mutants, commit ea3c37e |
-| Mutants, tile | 26 of 30, 14 of 20 control | 22 of 30, 16 of 20 | open | signoff mutants, commit 55efc40 |
+| Mutants, tile | 26 of 30, 14 of 20 control | 27 of 30, 17 of 20 (with the tile bench; 73.3% of all by the design bench alone, which binds at a release) | closed for sign-off, open for release | signoff, run r06 |
 | Throughput overhead (`group_cycles - H/2`) | at most 1 | 1 (129 cycles at H = 256) | closed | bench workload, commit cb02f79 |
 | Latency, last beat to second token | at most 360 cycles | 197 (worst run) | closed | bench, commit cb02f79 |
 | Tile cells (plan 28,000) | `LIST_DEPTH` 8 to 24, nearest 28,000 | 30,333 at K = 8 | set | runs r01, r03 |
@@ -32,18 +37,21 @@ target; its clock tree, routing and sign-off are the next stage. The table below
 | Tile channels | at most 12 um | 9.976 to 10.024 um | closed | run r03 |
 | Die outline | about 2.2:1 | 695.974 x 319.410 um (2.18:1) | closed | run r03 |
 | Static IR drop, top share | 1.6% per rail | VDD 1.34%, VSS 1.40% at an estimated 48 mW a tile | met at placement, sign-off open | run r04 |
-| Tile setup and hold, routed, every mode and corner | no negative slack | setup +40.6 ps (SS), hold +9.6 ps (FF) | closed (tile) | signoff, run r02 |
+| Tile setup and hold, routed, every mode and corner | no negative slack | setup +16.5 ps (SS) after Vt recovery (+40.6 ps before), hold +9.6 ps (FF) | closed (tile) | signoff, run r06 |
 | Tile clock | slew at most 60 ps at TT, port registers within 55 ps | 28.3 ps, 16.5 ps | closed (tile) | signoff, run r02 |
-| Tile routing, DRC, LVS, equivalence, gate simulation | signoff | pass | closed (tile) | signoff, run r02 |
+| Tile routing, DRC, LVS, equivalence, gate simulation, IR, mutants | signoff | pass (SIGNOFF PASS) | closed (tile) | signoff, run r06 |
 | Tile static IR drop | 0.4% | 0.21% | closed (tile) | signoff, run r02 |
-| Top clock tree, routing, DRC, LVS, GDS, timing | signoff | not run | open | |
+| Top clock tree | groups balanced, hold repairable | SS groups within 16 ps, FF 77 to 93 ps; hold repair stops (RSZ-0060) | open | run r05 |
+| Top routing, DRC, LVS, GDS, timing | signoff | not run | open | |
 | Top with the routed tile's views, setup at placement | at least -56 ps | +77.0 ps | closed | `make top-place TILE_VIEW_STAGE=final` |
-| Vt mix after recovery | SLVT at most 25%, RVT at least 35% | no recovery yet; placed tile 26.6% SLVT, 65.4% RVT; top 15.6% and 64.2% | open | `make vt-mix` |
-| Scan shift through every chain | every chain | tile: 8 chains pass on the placed netlist | partly | `scripts/scan_sim.py` |
+| Vt mix after recovery, tile | SLVT at most 25%, RVT at least 35% | 0.6% SLVT, 84.0% RVT (from 24.8% and 65.9%); TT leakage 0.0791 to 0.0112 mW; setup +16.5 ps after | closed (tile) | run r06 |
+| Vt mix after recovery, top | SLVT at most 25%, RVT at least 35% | placed top 15.6% SLVT, 64.2% RVT; recovery waits for the routed top | open | `make vt-mix` |
+| Scan shift through every chain | every chain | tile: 8 chains pass on the final netlist (run r06); top not run | partly | `scripts/scan_sim.py` |
+| Flat timing of the hierarchy | no negative slack | not run on a routed top (script and selftest in place) | open | `make flat-timing` |
 | Four-state reset simulation | no control output unknown | tile and top pass | closed | `scripts/reset_sim.py` |
 
 Estimates that rest on the typical-only SRAM view or on the placed tile's views are marked as such in the run records.
-RTL freeze has not been declared.
+Coverage runs in CI from the freeze on.
 
 ## Layout of the repository
 
@@ -72,6 +80,8 @@ You need the machine's `signoff` command (the project's sign-off), OpenROAD-flow
 | `make tile-place`, `make top-place` | Flow of a level to detailed placement (also `-synth`, `-floorplan`, `-cts`, `-route`, `-final`) |
 | `make top-ir` | Static IR drop of the placed top at the bumps |
 | `make early` | `signoff --early` on the placed tile and the synthesized top |
+| `make signoff` | Both levels from a clean checkout to GDS (Vt recovery included), `signoff` at each level, then the own checks: reset simulation, flat timing, scan shift, utilization and channels, Vt mix |
+| `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of both levels in `build/handoff/` |
 | `make ci` | Everything that continuous integration runs |
 
 The test command of continuous integration is `make ci`, which `.ci/run` calls. Build results go to `build/`.
