@@ -367,6 +367,37 @@ channels fill only partly before the clock tree, since hold repair adds its buff
 
 The tile's timing views for these figures come from the tile's placed database, before its clock tree.
 
+Clock gates
+-----------
+
+Global placement pulls a clock gate towards the sources of its enable, which left the gates of the weight stream up to
+276 um from their registers in run r05 and made both the gated branch and the enable path long. After global
+placement ``flow/smp_top/place_gates.tcl`` therefore moves every gate to the middle of its registers, together with
+an enable gate that serves it alone, and detailed placement legalizes them.
+
+Clock tree
+----------
+
+The top's tree is built in three parts. ``flow/smp_top/pre_cts.tcl`` places the spine's part by hand: a trunk of
+three buffers from the west pin along the spine's middle line to the spine's middle, which is the channel of the third
+SRAM pair, then balanced pairs of branches, halves on the middle line and quarters in the row band above the SRAMs, to
+one node per tile column. A column over the SRAM block has its node in the nearest pair channel. Each node drives the
+clock pins of the column's two tiles and a delay root for the column's own sinks, which lie nearest that column. Below
+the delay root one buffer feeds the column's registers and latches and another its clock gates.
+
+The tree builder then builds the trees below those buffers and behind every clock gate, and no other net. Where it
+clones a clock gate for a far group of registers, it leaves the clone's net unbuffered, so ``post_cts.tcl`` gives
+every run of up to 16 such registers a leaf buffer. Each SRAM gets a leaf buffer beside its clock pin, fed from the
+net that feeds the nearest leaf buffer of the register trees, so that it is clocked at the registers' level.
+
+Two steps then align the arrivals. First, each column's delay root is delayed by a chain of ``BUFx4`` cells until
+the column's registers arrive with the tile registers, which is the tile pin arrival plus the tile's insertion delay
+from its view. The chain takes the counts of the SLVT, LVT and RVT cells that give the least error over both corners,
+since the three flavours scale differently from SS to FF. Second, ``flow/common/balance_clock.tcl`` brings every clock
+gate's group, leaf buffer group, tile pin and SRAM pin to the latest group at SS. Its delay cells scale by about half
+from SS to FF, less than the tree, so the FF target is the arrival that those cells give most groups, and the fit
+minimizes the larger miss of the two corners (``CTS_BALANCE_FIT_CORNERS``). The tile fits SS alone.
+
 Running the flow
 ----------------
 

@@ -74,7 +74,7 @@ Overflow and DRC are blank where the run stopped before global or detailed routi
      - 
      - r04_top_ir
    * - r05
-     - (this commit)
+     - 192a7cf
      - ``smp_top``
      - clock tree, stopped in hold repair (RSZ-0060)
      - -165.2
@@ -85,7 +85,7 @@ Overflow and DRC are blank where the run stopped before global or detailed routi
      -
      - r05_top_clock
    * - r06
-     - (this commit)
+     - 132140d
      - ``smp_tile``
      - Vt recovery on the routed tile, final, GDS, views
      - +16.5

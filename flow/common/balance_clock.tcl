@@ -105,10 +105,21 @@ proc balance_shortfall {group} {
   return [expr {[dict get $::balance_targets $corner] - [dict get [balance_means $group] $corner]}]
 }
 
-# Miss of one group at the first corner. The delay cells and the tree scale
-# apart between corners, so the other corners are reported, not fitted.
+# Largest miss of one group over the fitted corners. The delay cells and the
+# tree scale apart between corners, so a level whose groups need much delay
+# fits every corner and a level that fits only the first reports the others.
+set ::balance_fit_corners [lindex $::balance_corners 0]
+if {[env_var_exists_and_non_empty CTS_BALANCE_FIT_CORNERS]} {
+  set ::balance_fit_corners $::env(CTS_BALANCE_FIT_CORNERS)
+}
 proc balance_error {group} {
-  return [expr {abs([balance_shortfall $group])}]
+  set means [balance_means $group]
+  set error 0.0
+  foreach corner $::balance_fit_corners {
+    set miss [expr {[dict get $::balance_targets $corner] - [dict get $means $corner]}]
+    set error [expr {max($error, abs($miss))}]
+  }
+  return $error
 }
 
 proc balance_report {label} {
@@ -227,6 +238,37 @@ foreach cell $balance_cells {
                     - [get_property [get_pins $probe/A] arrival_max_rise]) / 1.05}]
   dict set delays $cell $delay
   puts [format "Clock balance: %s adds %.1f ps" $cell $delay]
+}
+
+# Where more corners are fitted, aim each of them at the arrival that the
+# delay cells give most groups, since they scale apart from the tree. The
+# first corner's target stays the latest group.
+if {[llength $::balance_fit_corners] > 1} {
+  set first [lindex $::balance_fit_corners 0]
+  set steps {}
+  foreach cell $balance_cells {
+    balance_swap $probe $cell
+    set input [::clock_arrival::at_vertex [lindex [[get_pins $probe/A] vertices] 0] rise 1]
+    set output [::clock_arrival::at_vertex [lindex [[get_pins $probe/Y] vertices] 0] rise 1]
+    dict for {corner time} [dict get $output $::balance_clock] {
+      dict lappend steps $corner [expr {$time - [dict get $input $::balance_clock $corner]}]
+    }
+  }
+  set means {}
+  foreach group [dict keys $::balance_members] {
+    if {$group ne $earliest} {
+      lappend means [balance_means $group]
+    }
+  }
+  foreach corner [lrange $::balance_fit_corners 1 end] {
+    set ratio [expr {[tcl::mathop::+ {*}[dict get $steps $corner]] / [tcl::mathop::+ {*}[dict get $steps $first]]}]
+    set reached [lmap mean $means {
+      expr {[dict get $mean $corner] + $ratio * ([dict get $::balance_targets $first] - [dict get $mean $first])}
+    }]
+    set target [expr {([tcl::mathfunc::min {*}$reached] + [tcl::mathfunc::max {*}$reached]) / 2}]
+    puts [format "Clock balance: target at %s %.1f ps, delay cells scale by %.3f from %s" $corner $target $ratio $first]
+    dict set ::balance_targets $corner $target
+  }
 }
 balance_remove $probe
 set ::balance_order [lsort -real -decreasing -stride 2 -index 1 $delays]

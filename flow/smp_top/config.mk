@@ -46,22 +46,28 @@ export IO_PLACER_V = M5
 
 # Placement, with the chains stitched through the tiles
 export PLACE_DENSITY = 0.45
-export POST_GLOBAL_PLACE_TCL = $(FLOW_LEVEL)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_LEVEL)/global_place.tcl
 
 # Clock tree
-# The SRAM clock pins leave the tree for its build and join the register tree
-# after it (pre_cts.tcl, post_cts.tcl). The tiles' clock pins form the macro
-# tree, which the builder makes early by the tiles' insertion delay from
-# their timing views.
+# pre_cts.tcl builds the spine's tree: a trunk from the west pin to the
+# spine's middle and balanced pairs of branches to one node per tile column.
+# Each node drives its column's two tile clock pins and a root for the top
+# registers of that column, on which the tree builder builds the register
+# tree. post_cts.tcl delays each register root by a chain of buffers to the
+# tiles' register arrival and hangs the SRAM clock pins on leaf nets of that
+# tree.
 export PRE_CTS_TCL = $(FLOW_LEVEL)/pre_cts.tcl
 export POST_CTS_TCL = $(FLOW_LEVEL)/post_cts.tcl
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+export CTS_COLUMN_CELLS = BUFx4_ASAP7_75t_SL BUFx4_ASAP7_75t_L BUFx4_ASAP7_75t_R
 
-# Balance every gate, leaf buffer and tile pair to the latest group, as in the
-# tile, with the tiles' registers at the pin plus the tile's insertion delay
+# Balance every gate, leaf buffer, tile pin and SRAM pin to the latest group
+# at both corners, as in the tile, with the tiles' registers at the pin plus
+# the tile's insertion delay
 export CTS_BALANCE_CELLS = BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R \
 	HB1xp67_ASAP7_75t_SL HB1xp67_ASAP7_75t_L HB1xp67_ASAP7_75t_R \
 	HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
+export CTS_BALANCE_FIT_CORNERS = slow fast
 export CTS_GATE_CELLS = ICG*
 export CTS_BALANCE_TOLERANCE = 2
 

@@ -3,42 +3,84 @@
 source $::env(FLOW_LEVEL)/clock_report.tcl
 clock_report built
 
-# Find the buffers of the tree that reach the clock port through buffers
-# alone. A gated net would stop an SRAM's clock.
-proc ungated_net {net} {
-  while 1 {
-    if {[llength [$net getBTerms]]} {
-      return 1
-    }
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} {
-      return 0
-    }
-    set inst [$driver getInst]
-    if {![string match BUF* [[$inst getMaster] getName]]} {
-      return 0
-    }
-    set net [[$inst findITerm A] getNet]
-  }
-}
-
 set block [ord::get_db_block]
-set tree_buffers {}
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK" || [$net getFirstOutput] eq "NULL"} {
+set ::clock [get_name [lindex [all_clocks] 0]]
+
+# Buffer the nets behind the clock gates that the tree builder cloned for
+# far groups of registers, since it leaves them unbuffered. Each run of up to
+# 16 registers in x order gets a leaf buffer at its middle.
+set leaf_master [[ord::get_db] findMaster $::env(CTS_BUF_LIST)]
+set clone_leaves 0
+foreach inst [$block getInsts] {
+  if {![string match $::env(CTS_GATE_CELLS) [[$inst getMaster] getName]]} {
     continue
   }
-  set driver [[$net getFirstOutput] getInst]
-  if {[string match BUF* [[$driver getMaster] getName]] && [ungated_net $net]} {
-    lappend tree_buffers $driver
+  set net [[$inst findITerm GCLK] getNet]
+  if {![string match clonenet* [$net getName]]} {
+    continue
   }
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [$iterm getAvgXY] found x y
+      lappend sinks [list $iterm $x $y]
+    }
+  }
+  set sinks [lsort -integer -index 1 $sinks]
+  set runs [expr {int(ceil([llength $sinks] / 16.0))}]
+  set size [expr {int(ceil([llength $sinks] / double($runs)))}]
+  for {set start 0} {$start < [llength $sinks]} {incr start $size} {
+    set run [lrange $sinks $start [expr {$start + $size - 1}]]
+    set x [expr {round([tcl::mathop::+ {*}[lmap sink $run {lindex $sink 1}]] / double([llength $run]))}]
+    set y [expr {round([tcl::mathop::+ {*}[lmap sink $run {lindex $sink 2}]] / double([llength $run]))}]
+    set name clkleaf_clone_[incr clone_leaves]
+    set buffer [odb::dbInst_create $block $leaf_master $name]
+    set leaf_net [odb::dbNet_create $block ${name}_net]
+    $leaf_net setSigType CLOCK
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $leaf_net
+    foreach sink $run {
+      [lindex $sink 0] disconnect
+      [lindex $sink 0] connect $leaf_net
+    }
+  }
+  puts "post_cts: [llength $sinks] registers behind [$inst getName] on $runs leaf buffers"
 }
-puts "post_cts: [llength $tree_buffers] buffers on the ungated tree"
+estimate_parasitics -placement
 
 # Give each SRAM a leaf buffer of its own beside its clock pin, fed from the
-# net that feeds the nearest buffer of the ungated tree. The balancing below
-# then delays it to the registers' arrival.
-set leaf_master [[ord::get_db] findMaster $::env(CTS_BUF_LIST)]
+# net that feeds the nearest leaf buffer of the register trees. The SRAM is
+# then clocked at the level of the registers.
+set leaf_buffers {}
+dict for {column root} $::column_roots {
+  set stack [list [[[$block findInst $root] findITerm Y] getNet]]
+  while {[llength $stack]} {
+    set stack [lassign $stack net]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set registers 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match BUF* $master]} {
+        lappend stack [[$inst getFirstOutput] getNet]
+      } elseif {[string match SDF* $master]} {
+        incr registers
+      }
+    }
+    if {$registers} {
+      lappend leaf_buffers [[$net getFirstOutput] getInst]
+    }
+  }
+}
+puts "post_cts: [llength $leaf_buffers] leaf buffers drive ungated registers"
+
 set sram_count 0
 foreach entry $::sram_clock_pins {
   lassign $entry inst_name root_name
@@ -46,7 +88,7 @@ foreach entry $::sram_clock_pins {
   lassign [$iterm getAvgXY] found pin_x pin_y
   set best ""
   set best_distance 1e18
-  foreach leaf $tree_buffers {
+  foreach leaf $leaf_buffers {
     lassign [$leaf getLocation] x y
     set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
     if {$distance < $best_distance} {
@@ -60,15 +102,184 @@ foreach entry $::sram_clock_pins {
   $net setSigType CLOCK
   $buffer setLocation [expr {$pin_x - 5000}] $pin_y
   $buffer setPlacementStatus PLACED
-  [$buffer findITerm A] connect [[$best findITerm A] getNet]
+  set feed [[$best findITerm A] getNet]
+  [$buffer findITerm A] connect $feed
   [$buffer findITerm Y] connect $net
   $iterm connect $net
+  foreach item [list $feed $net] {
+    est::estimate_parasitic_net [sta::find_net [$item getName]]
+  }
   puts [format "post_cts: %s/clk on %s, fed beside %s, %.1f um away" $inst_name $name [$best getName] \
     [expr {$best_distance / 1000.0}]]
 }
+
+# Mean arrival of a list of pins at each corner in ps, with an offset per corner
+proc mean_arrivals {pins {offsets {}}} {
+  set sums {}
+  foreach pin $pins {
+    set pin [get_pins $pin]
+    get_property $pin arrival_max_rise
+    set arrival [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+    dict for {corner time} [dict get $arrival $::clock] {
+      set offset [expr {[dict exists $offsets $corner] ? [dict get $offsets $corner] : 0.0}]
+      if {![dict exists $sums $corner]} {
+        dict set sums $corner 0.0
+      }
+      dict set sums $corner [expr {[dict get $sums $corner] + 1e12 * $time + $offset}]
+    }
+  }
+  return [dict map {corner sum} $sums {expr {$sum / [llength $pins]}}]
+}
+
+# Register and latch clock pins below a clock net, through buffers and clock gates
+proc register_pins_below {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set output [$inst getFirstOutput]
+    set master [[$inst getMaster] getName]
+    if {[string match BUF* $master] || [string match ICG* $master]} {
+      if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+        lappend pins {*}[register_pins_below [$output getNet]]
+      }
+    } elseif {[string match SDF* $master] || [string match DLL* $master]} {
+      lappend pins [$inst getName]/[[$iterm getMTerm] getName]
+    }
+  }
+  return $pins
+}
+
+# Delay each column's register root to the arrival of the tiles' registers,
+# with a chain of buffers whose count of each kind fits both corners
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set chain_cells $::env(CTS_COLUMN_CELLS)
+set ::chain_count 0
+
+proc tile_offsets {} {
+  set offsets {}
+  foreach corner $::env(CORNERS) {
+    dict set offsets $corner [tile_insertion $corner]
+  }
+  return $offsets
+}
+
+# Shortfall of a column's registers against its tiles' registers, per corner
+proc column_shortfall {column} {
+  set root [dict get $::column_roots $column]
+  set node [[ord::get_db_block] findNet [dict get $::column_nodes $column]]
+  set tiles [lmap iterm [$node getITerms] {
+    if {[[[$iterm getInst] getMaster] getName] ne "smp_tile"} continue
+    string cat [[$iterm getInst] getName] /clk
+  }]
+  set registers [register_pins_below [[[[ord::get_db_block] findInst $root] findITerm Y] getNet]]
+  set tile_means [mean_arrivals $tiles [tile_offsets]]
+  set register_means [mean_arrivals $registers]
+  return [dict map {corner mean} $tile_means {expr {$mean - [dict get $register_means $corner]}}]
+}
+
+# Put one buffer ahead of the column's register root
+proc column_insert {column cell} {
+  set block [ord::get_db_block]
+  set load [[$block findInst [dict get $::column_roots $column]] findITerm A]
+  set upstream [$load getNet]
+  set name [format "clkcolumn_%d_%d" $column [incr ::chain_count]]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $cell] $name]
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  $inst setLocation {*}[[$load getInst] getLocation]
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $upstream
+  $load disconnect
+  $load connect $net
+  [$inst findITerm Y] connect $net
+  foreach item [list $upstream $net] {
+    est::estimate_parasitic_net [sta::find_net [$item getName]]
+  }
+  lappend ::clock_structure $name
+  return $name
+}
+
+# Measure the delay of each chain cell at each corner, in place
+set probe_column 0
+set probe [column_insert $probe_column [lindex $chain_cells 0]]
+set ::cell_delays {}
+foreach cell $chain_cells {
+  [$block findInst $probe] swapMaster [[ord::get_db] findMaster $cell]
+  est::estimate_parasitic_net [sta::find_net ${probe}_net]
+  set input [mean_arrivals [list $probe/A]]
+  set output [mean_arrivals [list $probe/Y]]
+  dict set ::cell_delays $cell [dict map {corner time} $output {expr {$time - [dict get $input $corner]}}]
+  puts "post_cts: chain cell $cell adds [dict get $::cell_delays $cell] ps"
+}
+set inst [$block findInst $probe]
+set upstream [[$inst findITerm A] getNet]
+set load [[$block findInst [dict get $::column_roots $probe_column]] findITerm A]
+$load disconnect
+$load connect $upstream
+set probe_net [$block findNet ${probe}_net]
+odb::dbInst_destroy $inst
+odb::dbNet_destroy $probe_net
+est::estimate_parasitic_net [sta::find_net [$upstream getName]]
+set ::clock_structure [lrange $::clock_structure 0 end-1]
+
+# Pick the counts of each chain cell with the least error over the corners
+proc chain_fit {shortfall} {
+  set best {}
+  set best_error 1e9
+  set cells [dict keys $::cell_delays]
+  set counts [lrepeat [llength $cells] 0]
+  while 1 {
+    set error 0.0
+    dict for {corner need} $shortfall {
+      set sum 0.0
+      foreach cell $cells count $counts {
+        set sum [expr {$sum + $count * [dict get $::cell_delays $cell $corner]}]
+      }
+      set error [expr {max($error, abs($need - $sum))}]
+    }
+    if {$error < $best_error} {
+      set best_error $error
+      set best $counts
+    }
+    # Step to the next combination of up to 12 cells of each kind
+    set position 0
+    while {$position < [llength $counts]} {
+      lset counts $position [expr {[lindex $counts $position] + 1}]
+      if {[lindex $counts $position] <= 12} {
+        break
+      }
+      lset counts $position 0
+      incr position
+    }
+    if {$position == [llength $counts]} {
+      break
+    }
+  }
+  return [list $best $best_error]
+}
+
+dict for {column root} $::column_roots {
+  set shortfall [column_shortfall $column]
+  lassign [chain_fit $shortfall] counts error
+  foreach cell [dict keys $::cell_delays] count $counts {
+    for {set index 0} {$index < $count} {incr index} {
+      column_insert $column $cell
+    }
+  }
+  set after [column_shortfall $column]
+  puts [format "post_cts: column %d short by %s ps, chain %s, then %s ps" $column \
+    [dict map {corner value} $shortfall {format %.1f $value}] $counts \
+    [dict map {corner value} $after {format %.1f $value}]]
+}
 global_connect
+set_dont_touch [get_cells $::clock_structure]
 detailed_placement
 if {[info exists ::env(CTS_PROBE)]} {
+  clock_report columns
   orfs_write_db $::env(RESULTS_DIR)/4_probe.odb
 }
 
