@@ -14,7 +14,7 @@ export TILE_FAST_LIB = $(TILE_PLACED_VIEWS)/smp_tile_fast.lib
 export TILE_GDS =
 endif
 
-.PHONY: top-tile-views top-synth top-floorplan top-place top-cts top-grt top-route top-final top-views top-ir top-check
+.PHONY: top-tile-views top-synth top-floorplan top-place top-cts top-grt top-route top-final top-views top-ir top-sources top-check
 
 $(TILE_PLACED_VIEWS)/smp_tile_slow.lib: build/smp_tile/results/asap7/smp_tile/base/3_place.odb flow/smp_top/tile_views.tcl
 	mkdir -p $(TILE_PLACED_VIEWS)
@@ -66,6 +66,10 @@ top-views: top-final
 top-ir: top-place
 	$(call orfs_make,smp_top,run RUN_SCRIPT=flow/smp_top/ir.tcl RUN_LOG_NAME_STEM=3_ir \
 	  IR_DATABASE=$(TOP_RESULTS)/3_place.odb)
+
+# Bump feeds for signoff's IR check, written by the IR run
+top-sources: top-ir
+	cp $(TOP_RESULTS:results/asap7/smp_top/base=reports/asap7/smp_top/base)/ir_sources.toml signoff/smp_top.sources.toml
 
 top-check: top-place
 	openroad -python -exit scripts/check_placed.py smp_top $(TOP_RESULTS)/3_place.odb

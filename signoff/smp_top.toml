@@ -1,4 +1,4 @@
-include = "signoff/smp_top.limits.toml"
+include = ["signoff/smp_top.limits.toml", "signoff/smp_top.sources.toml"]
 design = "design.json"
 patience = 4
 
