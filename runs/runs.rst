@@ -95,3 +95,25 @@ Overflow and DRC are blank where the run stopped before global or detailed routi
      -
      - 4,440
      - r06_tile_vt
+   * - r07
+     - 3b3e3d3
+     - ``smp_top``
+     - clock tree of the plan, setup and hold repair
+     - -95.6
+     - -408.7
+     - +8.8
+     -
+     -
+     -
+     - r07_top_clock
+   * - r07
+     - 3b3e3d3
+     - ``smp_top``
+     - route, Vt recovery, final, GDS, ``signoff --only timing``
+     - -51.3
+     - -430.5
+     - -19.6
+     - 0
+     - 0
+     - 135,283
+     - r07_top_clock

@@ -5,16 +5,16 @@ the whole vocabulary from a stream of FP8 weights, applies scales, repetition pe
 candidates and draws one token per row by Gumbel-max over the top-k and top-p set. It is built on ASAP7 as sixteen copies
 of one hardened tile (`smp_tile`) around a top level (`smp_top`) with ten SRAMs, for 1.111 ns (900 MHz) at the SS corner.
 
-![Placed top level: sixteen tiles around the spine with its ten SRAMs](runs/smp_top_placed.png)
+![Routed top level: sixteen tiles around the spine with its ten SRAMs](runs/smp_top_layout.png)
 
-The routed tile is in `runs/smp_tile_layout.png`.
+The routed tile is in `runs/smp_tile_layout.png`, the placed top in `runs/smp_top_placed.png`.
 
 The design is **not signed off**. The tile has been taken to GDS and brought to the Vt mix, and its full `signoff` run
 (`signoff run signoff/smp_tile.toml --record` on the build of run r06) gives SIGNOFF PASS for `smp_tile`. That run was
-made on a build tree, not by `make signoff` from a clean checkout. `make signoff` now exists (both levels to GDS, `signoff` at each level,
-then the own checks), but it has not been run through, because the top has no clock tree yet: its first tree (run r05)
-balances the clock at SS but leaves 77 to 93 ps of spread at FF, and hold repair runs out of buffers. The table below says
-what is closed and what is open.
+made on a build tree, not by `make signoff` from a clean checkout. The top now has the clock tree of the plan and has
+been routed without a violation, brought to the Vt mix and streamed to GDS (run r07), but it misses setup by 51.3 ps and
+hold by 19.6 ps, and its full `signoff` run has not been made. `make signoff` has not been run through. The table below
+says what is closed and what is open.
 
 RTL freeze is declared. The die outline is 695.974 x 319.410 um (2.18:1, 222,301.1 um2), derived in `doc/plan.rst`.
 
@@ -41,12 +41,16 @@ RTL freeze is declared. The die outline is 695.974 x 319.410 um (2.18:1, 222,301
 | Tile clock | slew at most 60 ps at TT, port registers within 55 ps | 28.3 ps, 16.5 ps | closed (tile) | signoff, run r02 |
 | Tile routing, DRC, LVS, equivalence, gate simulation, IR, mutants | signoff | pass (SIGNOFF PASS) | closed (tile) | signoff, run r06 |
 | Tile static IR drop | 0.4% | 0.21% | closed (tile) | signoff, run r02 |
-| Top clock tree | groups balanced, hold repairable | SS groups within 16 ps, FF 77 to 93 ps; hold repair stops (RSZ-0060) | open | run r05 |
-| Top routing, DRC, LVS, GDS, timing | signoff | not run | open | |
+| Top clock tree | groups balanced, hold repairable | groups within 29 ps at SS and 42 ps at FF (r05: 16 and 77 ps), 296 delay cells; hold repair meets every endpoint | closed at CTS | run r07, commit 3b3e3d3 |
+| Top routing and GDS | no overflow, no DRC marker | global route 0 overflow, detailed route 0 violations, merged GDS written | closed in the flow, signoff DRC and LVS not run | run r07, commit 3b3e3d3 |
+| Top setup and hold, routed, every mode and corner | no negative slack | setup -51.3 ps (func, SS, 21 endpoints, the worst five at SRAM write data pins), hold -19.6 ps (FF, 100 endpoints), -12.6 ps (SS, 2) | open | `signoff --only timing`, run r07 |
+| Top slew, capacitance, port buffers | signoff electrical | 54 SRAM data pins over 320 ps at SS (worst 543 ps); `scan_out[*]` without a port buffer | open | `signoff --only timing`, run r07 |
+| Top DRC, LVS, IR, equivalence, full signoff | signoff | not run | open | |
 | Top with the routed tile's views, setup at placement | at least -56 ps | +77.0 ps | closed | `make top-place TILE_VIEW_STAGE=final` |
 | Vt mix after recovery, tile | SLVT at most 25%, RVT at least 35% | 0.6% SLVT, 84.0% RVT (from 24.8% and 65.9%); TT leakage 0.0791 to 0.0112 mW; setup +16.5 ps after | closed (tile) | run r06 |
-| Vt mix after recovery, top | SLVT at most 25%, RVT at least 35% | placed top 15.6% SLVT, 64.2% RVT; recovery waits for the routed top | open | `make vt-mix` |
-| Scan shift through every chain | every chain | tile: 8 chains pass on the final netlist (run r06); top not run | partly | `scripts/scan_sim.py` |
+| Vt mix after recovery, top | SLVT at most 25%, RVT at least 35% | 1.04% SLVT, 90.70% RVT (from 12.4% and 70.1%), 1.3066 mW leakage at TT | closed (top) | `make vt-final`, run r07 |
+| Scan shift through every chain | every chain | tile: 8 chains pass on the final netlist (run r06); top with the tiles' final netlists: 8 chains pass, 70,698 flops | closed on the build tree | `scripts/scan_sim.py`, run r07 |
+| Top utilization, pins, supply layers, chains (`check_placed.py`) | the plan's | 54 of 54 items pass on the final top | closed on the build tree | run r07 |
 | Flat timing of the hierarchy | no negative slack | not run on a routed top (script and selftest in place) | open | `make flat-timing` |
 | Four-state reset simulation | no control output unknown | tile and top pass | closed | `scripts/reset_sim.py` |
 
