@@ -157,3 +157,21 @@ tiles, the 129.870 um spine and two 1.890 um margins, so the die is 695.974 x 31
      - 319.410 um = 2 x 1.890 + 2 x 92.88 + 129.870
    * - Area (``die_area_um2``)
      - 222,301.1
+
+Changes after the freeze
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Reason
+     - Checked by
+   * - The weight stream's eight column gates in ``smp_wgt_in`` open while ``wgt_ready`` is high, in place of each
+       accepted beat (``wgt_valid`` and ``wgt_ready``). The tiles and the east stage take the data with ``west_valid``
+       only, so data taken without a beat is never used.
+     - Run r07: with its 450 ps outside the block, ``wgt_valid`` reaches the gate enables after the gates' clock pins,
+       which arrive 250 ps before the registers behind them. Setup misses by 95.6 ps on 7 enables after the clock tree,
+       and neither moving the enable logic nor cloning the gates helped.
+     - ``signoff`` on the changed RTL: the top-level testbench (15 of 15 items), mutants (93.3%, control 90.0%) and
+       coverage (99.4% of lines, 99.2% of branches). The layout of run r07 predates the change.

@@ -132,7 +132,11 @@ module smp_wgt_in (
     end
   end
 
-  // Register the beat data, one gate per tile column
+  // Register the beat data, one gate per tile column. The gates open while
+  // the stream is ready, not on each accepted beat, because the port's 450 ps
+  // budget leaves no time for a gate enable after wgt_valid. Data taken
+  // without a beat is never used, since the tiles and the east stage take it
+  // with west_valid only.
   for (genvar column = 0; column < 8; column++) begin : g_west
     logic         west_clk;
     logic [127:0] column_data;
@@ -140,7 +144,7 @@ module smp_wgt_in (
     smp_clock_gate u_gate (
       .clk        (clk),
       .rst_n      (rst_n),
-      .enable     (accept),
+      .enable     (wgt_ready),
       .test_enable(scan_en),
       .gated_clk  (west_clk)
     );
