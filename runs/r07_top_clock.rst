@@ -145,11 +145,14 @@ Open
 - The SRAM clock pins: put each SRAM's delay ahead of its leaf buffer, not at the pin, so the pin's wire is short.
 - The trunk's longest span (130 um into the root buffer) has a 128 ps slew at FF. It needs a repeater.
 - Setup at the weight stream's gate enables, -95.6 ps on 7 endpoints. The enable depends on the port in the same
-  cycle, so the fix is either a shallower gated tree for these gates or an RTL change whose reason is this report.
+  cycle. The RTL was changed after this run so that the gates open on ``wgt_ready`` (see the plan's list of changes
+  after the freeze). The next top build carries it.
 - 9,351 hold buffers, most on input ports with a 0 ps minimum budget and on scan hops.
 - The builder names its clone gates and their nets after the original's hierarchical name
   (``clone_1_u_wgt_in/g_west\[5\].u_gate/u_icg``), so the SPEF that the Vt recovery reads back does not find them
   (364 lines of STA-1650). They must be renamed before the tree is written.
-- Clock-pin slew at TT: 227 pins over 60 ps, the worst 201 ps in ``u_bitmap``.
+- Clock-pin slew at TT: 227 pins over 60 ps, the worst 201 ps in ``u_bitmap``. The worst pin's leaf buffer sits in
+  the channel of the third SRAM pair and its register in the channel of the second, 45 um away across an SRAM, so the
+  builder's clusters ignore the SRAMs. The builder's ``-obstruction_aware`` option is the first thing to try.
 - SRAM write data pins with up to 543 ps of slew, and ``scan_out[*]`` without port buffers.
 - The full ``signoff`` run of the top, flat timing on the routed top, and ``make signoff`` from a clean checkout.

@@ -13,8 +13,10 @@ The design is **not signed off**. The tile has been taken to GDS and brought to 
 (`signoff run signoff/smp_tile.toml --record` on the build of run r06) gives SIGNOFF PASS for `smp_tile`. That run was
 made on a build tree, not by `make signoff` from a clean checkout. The top now has the clock tree of the plan and has
 been routed without a violation, brought to the Vt mix and streamed to GDS (run r07), but it misses setup by 51.3 ps and
-hold by 19.6 ps, and its full `signoff` run has not been made. `make signoff` has not been run through. The table below
-says what is closed and what is open.
+hold by 19.6 ps, and its full `signoff` run has not been made. `make signoff` has not been run through. After run r07
+the weight stream's clock gates were changed to open on `wgt_ready` (commit cceccdf, reason and checks in
+`doc/plan.rst`), so the next build of the top differs from the layout of r07. The table below says what is closed and
+what is open.
 
 RTL freeze is declared. The die outline is 695.974 x 319.410 um (2.18:1, 222,301.1 um2), derived in `doc/plan.rst`.
 
