@@ -379,24 +379,55 @@ Clock tree
 ----------
 
 The top's tree is built in three parts. ``flow/smp_top/pre_cts.tcl`` places the spine's part by hand: a trunk of
-three buffers from the west pin along the spine's middle line to the spine's middle, which is the channel of the third
+four buffers from the west pin along the spine's middle line to the spine's middle, which is the channel of the third
 SRAM pair, then balanced pairs of branches, halves on the middle line and quarters in the row band above the SRAMs, to
-one node per tile column. A column over the SRAM block has its node in the nearest pair channel. Each node drives the
-clock pins of the column's two tiles and a delay root for the column's own sinks, which lie nearest that column. Below
-the delay root one buffer feeds the column's registers and latches and another its clock gates.
+one node per tile column. Where a span crosses the SRAM block, a repeater stands in the pair channel nearest its
+middle (the last trunk buffer, and one ahead of each half at the same distance from the root), so that no span of the
+trunk is longer than about 110 um. A column over the SRAM block has its node in the nearest pair channel. Each node
+drives the clock pins of the column's two tiles and a delay root for the column's own sinks, which lie nearest that
+column. Below the delay root one buffer feeds the column's registers and latches and another its clock gates.
 
-The tree builder then builds the trees below those buffers and behind every clock gate, and no other net. Where it
-clones a clock gate for a far group of registers, it leaves the clone's net unbuffered, so ``post_cts.tcl`` gives
-every run of up to 16 such registers a leaf buffer. Each SRAM gets a leaf buffer beside its clock pin, fed from the
-net that feeds the nearest leaf buffer of the register trees, so that it is clocked at the registers' level.
+Before the tree is built, the registers behind each clock gate are split in x order into groups that span at most
+100 um, and every group but the largest gets a copy of the gate at its centre, on the same clock, enable and test
+enable; the gate itself moves to the centre of the largest group. The placer puts some register banks both beside the
+ports and far east, next to their loads: in run r08 one weight column's 128 registers spread over 340 um, and the tree
+below that one gate arrived 240 ps after the earliest group, which the balance then had to add to every other group.
+
+The tree builder then builds the trees below those buffers and behind every clock gate, and no other net. Its leaf
+clusters hold at most 16 registers within 25 um (``CTS_CLUSTER_ARGS``), less than the 30 um from one pair channel to
+the next, so that no leaf net reaches across an SRAM; in run r07 one that did gave its registers 201 ps of clock slew
+at the typical corner. Where the builder's repair clones a clock gate for a far group of registers, ``post_cts.tcl``
+renames the copy and its net (the builder's names put a prefix ahead of the hierarchy, which a SPEF reader can't
+match) and buffers its registers in groups of at most 16 within 40 um. Each SRAM gets a leaf buffer beside its clock
+pin, fed from the net that feeds the nearest leaf buffer of the register trees, so that it is clocked at the
+registers' level.
 
 Two steps then align the arrivals. First, each column's delay root is delayed by a chain of ``BUFx4`` cells until
 the column's registers arrive with the tile registers, which is the tile pin arrival plus the tile's insertion delay
 from its view. The chain takes the counts of the SLVT, LVT and RVT cells that give the least error over both corners,
 since the three flavours scale differently from SS to FF. Second, ``flow/common/balance_clock.tcl`` brings every clock
-gate's group, leaf buffer group, tile pin and SRAM pin to the latest group at SS. Its delay cells scale by about half
-from SS to FF, less than the tree, so the FF target is the arrival that those cells give most groups, and the fit
-minimizes the larger miss of the two corners (``CTS_BALANCE_FIT_CORNERS``). The tile fits SS alone.
+gate's group, leaf buffer group, tile pin and SRAM pin to the latest group at SS. An SRAM's delay goes ahead of its
+own leaf buffer, which then drives the wire to the pin. The delay cells scale by about half from SS to FF, less than
+the tree, so the FF target is the arrival that those cells give most groups, and the fit minimizes the larger miss of
+the two corners (``CTS_BALANCE_FIT_CORNERS``). The tile fits SS alone.
+
+Repair after global routing
+---------------------------
+
+The flow repairs slew, setup and hold on the global routes and then routes the changed nets again, without looking at
+them once more. In run r07 that left SRAM write data nets, each shared by three SRAMs across the block, at up to
+676 ps of slew by their global-route estimate and 543 ps once routed, against the SDC's 320 ps. The top therefore runs
+``flow/common/grt_repair.tcl`` at the end of global routing: it estimates the wires again from the final global
+routes and repeats the repair of slew, setup and hold with an incremental global route after each, until no slew is
+over, for at most three rounds. On the routes of run r07 the second round left no slew over.
+
+A repair on the routed database itself was tried as well (run r08): extraction, repair of slew, setup and hold, the
+changed cells legalized with the others locked, their nets' wires taken out, and the detailed router run again. The
+repair met every slack on the extracted wires, but the router's first iteration then grew to 761,778 violations at
+20% of the die and was stopped. It is not part of the flow.
+
+Vt recovery keeps every slew on the nets of a moved cell 20 ps under the SDC's limit (``VT_SLEW_LIMIT`` = 300 ps),
+since an RVT driver has slower edges.
 
 Running the flow
 ----------------

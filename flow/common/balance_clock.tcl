@@ -47,6 +47,66 @@ proc balance_group {pin} {
   }
 }
 
+# Where a clock buffer drives registers beside buffers, gates or blocks, the
+# registers get a leaf buffer of their own at their centre, where the level
+# asks for it (CTS_BALANCE_SPLIT_LEAVES). A delay for those registers would
+# otherwise delay every group below the same buffer: in run r08 two such
+# nested delays put 40 registers 200 ps after the target.
+if {[env_var_exists_and_non_empty CTS_BALANCE_SPLIT_LEAVES]} {
+  set block [ord::get_db_block]
+  set split_master [[ord::get_db] findMaster $::env(CTS_BUF_LIST)]
+  set buffers [lmap inst [$block getInsts] {
+    if {![string match BUF* [[$inst getMaster] getName]]} continue
+    set output [[$inst findITerm Y] getNet]
+    if {$output eq "NULL" || [$output getSigType] ne "CLOCK"} continue
+    set inst
+  }]
+  set splits 0
+  foreach inst $buffers {
+    set net [[$inst findITerm Y] getNet]
+    set registers {}
+    set others 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set master [[$iterm getInst] getMaster]
+      if {[string match BUF* [$master getName]] || [string match $::balance_gate_pattern [$master getName]]
+          || [$master isBlock]} {
+        incr others
+      } elseif {[$master isSequential]} {
+        lappend registers $iterm
+      }
+    }
+    if {!$others || ![llength $registers]} {
+      continue
+    }
+    set x 0
+    set y 0
+    foreach iterm $registers {
+      lassign [$iterm getAvgXY] found pin_x pin_y
+      incr x $pin_x
+      incr y $pin_y
+    }
+    set name clkleaf_split_[incr splits]
+    set leaf [odb::dbInst_create $block $split_master $name]
+    set leaf_net [odb::dbNet_create $block ${name}_net]
+    $leaf_net setSigType CLOCK
+    $leaf setLocation [expr {$x / [llength $registers]}] [expr {$y / [llength $registers]}]
+    $leaf setPlacementStatus PLACED
+    [$leaf findITerm A] connect $net
+    [$leaf findITerm Y] connect $leaf_net
+    foreach iterm $registers {
+      $iterm disconnect
+      $iterm connect $leaf_net
+    }
+    foreach item [list $net $leaf_net] {
+      est::estimate_parasitic_net [sta::find_net [$item getName]]
+    }
+  }
+  puts "Clock balance: $splits register groups moved to leaf buffers of their own"
+}
+
 # Sort the register clock pins into their groups
 set ::balance_members {}
 foreach pin [all_registers -edge_triggered -clock_pins] {
@@ -67,9 +127,19 @@ if {[info procs ::balance_macro_offset] ne ""} {
     if {![[$inst getMaster] isBlock]} {
       continue
     }
-    # Delay each such pin alone, since its leaf buffer may feed clock gates too
+    # Delay each such pin alone, since its leaf buffer may feed clock gates
+    # too. Where the pin has a buffer of its own, the delay goes ahead of
+    # that buffer, which then drives the pin's wire in place of a delay cell.
     set pin [get_full_name [get_pins [$inst getName]/clk]]
-    dict lappend ::balance_members [list [$inst getName] $pin] $pin
+    set group [list [$inst getName] $pin]
+    set net [[$inst findITerm clk] getNet]
+    if {$net ne "NULL" && [llength [$net getITerms]] == 2 && [$net getFirstOutput] ne "NULL"} {
+      set driver [[$net getFirstOutput] getInst]
+      if {[string match BUF* [[$driver getMaster] getName]]} {
+        set group [list [$driver getName] [$driver getName]/A]
+      }
+    }
+    dict lappend ::balance_members $group $pin
     foreach corner $::balance_corners {
       dict set ::balance_offsets $pin $corner [::balance_macro_offset [get_pins $pin] $corner]
     }

@@ -2,7 +2,8 @@
 
 # This session decides which standard cells move from SLVT and LVT to RVT,
 # or from SLVT to LVT where RVT is too slow, while every path through the
-# cell keeps VT_SETUP_MARGIN of setup slack at the slow corner. It writes the
+# cell keeps VT_SETUP_MARGIN of setup slack at the slow corner and no pin
+# on its nets passes VT_SLEW_LIMIT, where the level sets one. It writes the
 # moves for vt_apply.tcl, which the final report sources, and no database,
 # because the extraction rewrites the database's wires. Clock tree cells
 # keep their Vt, so the tree's skew is unchanged. The three Vt of a cell
@@ -58,6 +59,24 @@ proc vt_slack {inst} {
 
 vt_status before
 
+# The largest slew that a moved cell may leave on the pins of its nets at
+# any corner, in ps, where the level sets one (VT_SLEW_LIMIT)
+set ::vt_slew_limit [expr {[info exists ::env(VT_SLEW_LIMIT)] ? $::env(VT_SLEW_LIMIT) : 1e9}]
+proc vt_slew_ok {inst} {
+  foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "direction==output"] {
+    set net [get_nets -quiet -of_objects $pin]
+    if {![llength $net]} {
+      continue
+    }
+    foreach load [get_pins -of_objects $net] {
+      if {[get_property $load slew_max] > $::vt_slew_limit} {
+        return 0
+      }
+    }
+  }
+  return 1
+}
+
 # Rank the candidates by their slack, most first
 set candidates {}
 foreach inst [$block getInsts] {
@@ -84,8 +103,9 @@ puts "Vt recovery: [llength $candidates] candidates"
 
 # Move every candidate with slack to spare to RVT, or to LVT where RVT has
 # no usable view, then read the parasitics again and take back the cells
-# whose paths miss the margin, an SLVT cell to LVT first. A new master drops
-# the parasitics of its nets, so they are read again after each round.
+# whose paths miss the margin or whose nets pass the slew limit, an SLVT
+# cell to LVT first. A new master drops the parasitics of its nets, so they
+# are read again after each round.
 proc vt_reload {spef} {
   foreach corner $::env(CORNERS) {
     read_spef -corner $corner $spef
@@ -114,7 +134,7 @@ set swapped {}
 foreach candidate $candidates {
   lassign $candidate slack inst base vt
   set masters [vt_targets $base $vt]
-  if {$slack < $margin || ![llength $masters]} {
+  if {$slack < $margin || ![llength $masters] || ![vt_slew_ok $inst]} {
     continue
   }
   lappend swapped [list $inst [$inst getMaster] [lrange $masters 1 end]]
@@ -127,7 +147,7 @@ for {set round 1} {$round <= 8} {incr round} {
   set failing 0
   foreach entry $swapped {
     lassign $entry inst original others
-    if {[vt_slack $inst] >= $margin} {
+    if {[vt_slack $inst] >= $margin && [vt_slew_ok $inst]} {
       lappend kept $entry
       continue
     }

@@ -59,6 +59,10 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_LEVEL)/global_place.tcl
 export PRE_CTS_TCL = $(FLOW_LEVEL)/pre_cts.tcl
 export POST_CTS_TCL = $(FLOW_LEVEL)/post_cts.tcl
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+# Leaf clusters stay within 25 um, less than the 30 um from one pair channel
+# to the next, so that no leaf net reaches across an SRAM (in run r07, one
+# that did gave its registers 201 ps of clock slew at the typical corner)
+export CTS_CLUSTER_ARGS = -sink_clustering_size 16 -sink_clustering_max_diameter 25
 export CTS_COLUMN_CELLS = BUFx4_ASAP7_75t_SL BUFx4_ASAP7_75t_L BUFx4_ASAP7_75t_R
 
 # Balance every gate, leaf buffer, tile pin and SRAM pin to the latest group
@@ -68,8 +72,16 @@ export CTS_BALANCE_CELLS = BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_
 	HB1xp67_ASAP7_75t_SL HB1xp67_ASAP7_75t_L HB1xp67_ASAP7_75t_R \
 	HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
 export CTS_BALANCE_FIT_CORNERS = slow fast
+export CTS_BALANCE_SPLIT_LEAVES = 1
 export CTS_GATE_CELLS = ICG*
 export CTS_BALANCE_TOLERANCE = 2
+
+# Repair again on the final global routes, which the flow's own repair
+# leaves unchecked (run r07: SRAM write data nets at 543 ps of slew, routed)
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_COMMON)/grt_repair.tcl
+
+# Vt recovery keeps every slew 20 ps under the SDC's 320 ps limit
+export VT_SLEW_LIMIT = 300
 
 # Final report
 export PRE_FINAL_REPORT_TCL = $(FLOW_LEVEL)/final_report.tcl

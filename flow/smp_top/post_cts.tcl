@@ -6,9 +6,42 @@ clock_report built
 set block [ord::get_db_block]
 set ::clock [get_name [lindex [all_clocks] 0]]
 
+# Rename the clock gates that the tree builder cloned, and their output nets.
+# The builder puts clone_1_ ahead of the original's hierarchical name, so
+# the name has a hierarchy level that doesn't exist, and a tool that reads
+# the SPEF back can't find the instance or the net.
+set clone_gates 0
+foreach inst [$block getInsts] {
+  if {![string match $::env(CTS_GATE_CELLS) [[$inst getMaster] getName]]
+      || ![string match clone_* [$inst getName]]} {
+    continue
+  }
+  set name clkgate_clone_[incr clone_gates]
+  puts "post_cts: [$inst getName] renamed $name"
+  $inst rename $name
+  [[$inst findITerm GCLK] getNet] rename ${name}_net
+}
+
 # Buffer the nets behind the clock gates that the tree builder cloned for
-# far groups of registers, since it leaves them unbuffered. Each run of up to
-# 16 registers in x order gets a leaf buffer at its middle.
+# far groups of registers, since it leaves them unbuffered. The registers are
+# split at the median of their longer side until each run has at most 16
+# registers within 40 um (x plus y), so that no run reaches across an SRAM,
+# and each run gets a leaf buffer at its middle.
+proc split_sinks {sinks} {
+  set xs [lmap sink $sinks {lindex $sink 1}]
+  set ys [lmap sink $sinks {lindex $sink 2}]
+  set x_span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set y_span [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $sinks] <= 16 && $x_span + $y_span <= 40000} {
+    return [list $sinks]
+  }
+  set index [expr {$x_span >= $y_span ? 1 : 2}]
+  set sorted [lsort -integer -index $index $sinks]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_sinks [lrange $sorted 0 [expr {$half - 1}]]] \
+                 [split_sinks [lrange $sorted $half end]]]
+}
+
 set leaf_master [[ord::get_db] findMaster $::env(CTS_BUF_LIST)]
 set clone_leaves 0
 foreach inst [$block getInsts] {
@@ -16,7 +49,7 @@ foreach inst [$block getInsts] {
     continue
   }
   set net [[$inst findITerm GCLK] getNet]
-  if {![string match clonenet* [$net getName]]} {
+  if {![string match clkgate_clone_* [$net getName]]} {
     continue
   }
   set sinks {}
@@ -26,11 +59,8 @@ foreach inst [$block getInsts] {
       lappend sinks [list $iterm $x $y]
     }
   }
-  set sinks [lsort -integer -index 1 $sinks]
-  set runs [expr {int(ceil([llength $sinks] / 16.0))}]
-  set size [expr {int(ceil([llength $sinks] / double($runs)))}]
-  for {set start 0} {$start < [llength $sinks]} {incr start $size} {
-    set run [lrange $sinks $start [expr {$start + $size - 1}]]
+  set runs [split_sinks $sinks]
+  foreach run $runs {
     set x [expr {round([tcl::mathop::+ {*}[lmap sink $run {lindex $sink 1}]] / double([llength $run]))}]
     set y [expr {round([tcl::mathop::+ {*}[lmap sink $run {lindex $sink 2}]] / double([llength $run]))}]
     set name clkleaf_clone_[incr clone_leaves]
@@ -46,7 +76,7 @@ foreach inst [$block getInsts] {
       [lindex $sink 0] connect $leaf_net
     }
   }
-  puts "post_cts: [llength $sinks] registers behind [$inst getName] on $runs leaf buffers"
+  puts "post_cts: [llength $sinks] registers behind [$inst getName] on [llength $runs] leaf buffers"
 }
 estimate_parasitics -placement
 

@@ -19,6 +19,76 @@ foreach inst [$block getInsts] {
 }
 puts "pre_cts: [llength $::sram_clock_pins] SRAM clock pins taken off the tree"
 
+# Split the registers behind a clock gate, in x order, into groups that span
+# at most 100 um, and give each group but the largest a copy of the gate at
+# its centre, on the same clock, enable and test enable. In run r08 the
+# placer had spread one weight column's 128 registers from the ports to
+# 340 um east, and the tree below that one gate arrived 240 ps after the
+# earliest group.
+proc gate_groups {sinks} {
+  set groups {}
+  set group {}
+  foreach sink [lsort -integer -index 1 $sinks] {
+    if {[llength $group] && [lindex $sink 1] - [lindex $group 0 1] > 100000} {
+      lappend groups $group
+      set group {}
+    }
+    lappend group $sink
+  }
+  lappend groups $group
+  return $groups
+}
+
+proc group_centre {group} {
+  set x [expr {round([tcl::mathop::+ {*}[lmap sink $group {lindex $sink 1}]] / double([llength $group]))}]
+  set y [expr {round([tcl::mathop::+ {*}[lmap sink $group {lindex $sink 2}]] / double([llength $group]))}]
+  return [list $x $y]
+}
+
+set gates [lmap inst [$block getInsts] {
+  if {![string match $::env(CTS_GATE_CELLS) [[$inst getMaster] getName]]} continue
+  set inst
+}]
+set gate_copies 0
+foreach gate $gates {
+  set gate_net [[$gate findITerm GCLK] getNet]
+  set sinks {}
+  foreach iterm [$gate_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [$iterm getAvgXY] found x y
+      lappend sinks [list $iterm $x $y]
+    }
+  }
+  set groups [gate_groups $sinks]
+  if {[llength $groups] < 2} {
+    continue
+  }
+  # The largest group keeps the gate, which moves to that group's centre
+  set groups [lmap entry [lsort -integer -decreasing -index 0 [lmap group $groups {list [llength $group] $group}]] {
+    lindex $entry 1
+  }]
+  $gate setLocation {*}[group_centre [lindex $groups 0]]
+  foreach group [lrange $groups 1 end] {
+    set name clkgate_copy_[incr gate_copies]
+    set copy [odb::dbInst_create $block [$gate getMaster] $name]
+    foreach iterm [$gate getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        [$copy findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+      }
+    }
+    set net [odb::dbNet_create $block ${name}_net]
+    $net setSigType CLOCK
+    [$copy findITerm GCLK] connect $net
+    foreach sink $group {
+      [lindex $sink 0] disconnect
+      [lindex $sink 0] connect $net
+    }
+    $copy setLocation {*}[group_centre $group]
+    $copy setPlacementStatus PLACED
+  }
+  puts "pre_cts: [$gate getName] split into groups of [join [lmap group $groups {llength $group}] {, }] registers"
+}
+
 # Read the spine from the placed tiles and SRAMs
 proc microns {dbu} {
   return [expr {$dbu / 1000.0}]
@@ -104,22 +174,41 @@ set upper_y [expr {($sram_top + $spine_top) / 2}]
 set center_x [expr {([dict get $::column_x 3] + [dict get $::column_x 4]) / 2}]
 set pitch [expr {[dict get $::column_x 1] - [dict get $::column_x 0]}]
 
+# The pair channel nearest to a point on the middle line
+proc nearest_channel {channels x} {
+  set nearest [lindex $channels 0]
+  foreach channel $channels {
+    if {abs($channel - $x) < abs($nearest - $x)} {
+      set nearest $channel
+    }
+  }
+  return $nearest
+}
+
 # Run the trunk from the west pin along the middle line to the spine's middle,
-# which lies in the channel of the third SRAM pair
+# which lies in the channel of the third SRAM pair. Across the SRAM block, a
+# repeater in the pair channel nearest the span's middle keeps each span
+# under 110 um.
 set net $clock_net
 set trunk 0
 foreach x [list 10.0 116.0 [expr {$sram_west - 4.0}]] {
   set net [tree_buffer clktree_trunk_[incr trunk] $x $middle_y $net]
 }
+set x [nearest_channel $channels [expr {($sram_west - 4.0 + $center_x) / 2}]]
+set net [tree_buffer clktree_trunk_[incr trunk] $x $middle_y $net]
 set root [tree_buffer clktree_root $center_x $middle_y $net]
 
-# Branch in balanced pairs: halves on the middle line, quarters in the upper
+# Branch in balanced pairs: halves on the middle line, each behind a repeater
+# in a pair channel at the same distance from the root, quarters in the upper
 # band, then each column's node on the middle line, in a pair channel where
 # the column lies over the SRAMs
 set column_nodes {}
+set span [expr {$center_x - [nearest_channel $channels [expr {$center_x - $pitch}]]}]
 foreach half {0 1} {
   set half_x [expr {$center_x + ($half ? 2 : -2) * $pitch}]
-  set half_net [tree_buffer clktree_half_$half $half_x $middle_y $root]
+  set span_x [expr {$center_x + ($half ? 1 : -1) * $span}]
+  set span_net [tree_buffer clktree_span_$half $span_x $middle_y $root]
+  set half_net [tree_buffer clktree_half_$half $half_x $middle_y $span_net]
   foreach side {0 1} {
     set quarter_x [expr {$half_x + ($side ? 1 : -1) * $pitch}]
     set quarter_net [tree_buffer clktree_quarter_[expr {2 * $half + $side}] $quarter_x $upper_y $half_net]
@@ -127,13 +216,7 @@ foreach half {0 1} {
       set column [expr {4 * $half + 2 * $side + $end}]
       set x [dict get $::column_x $column]
       if {$x > $sram_west && $x < $sram_east} {
-        set nearest [lindex $channels 0]
-        foreach channel $channels {
-          if {abs($channel - $x) < abs($nearest - $x)} {
-            set nearest $channel
-          }
-        }
-        set x $nearest
+        set x [nearest_channel $channels $x]
       }
       dict set column_nodes $column [tree_buffer clktree_column_$column $x $middle_y $quarter_net]
     }
@@ -187,6 +270,8 @@ foreach inst [$block getInsts] {
     lappend tree_nets [[[$inst findITerm GCLK] getNet] getName]
   }
 }
+# The level's clustering settings (CTS_CLUSTER_ARGS) go in as flags
 set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets \
+  {*}[expr {[info exists ::env(CTS_CLUSTER_ARGS)] ? $::env(CTS_CLUSTER_ARGS) : ""}] \
   -buf_list $::env(CTS_BUF_LIST) -clk_nets [join $tree_nets]]
 puts "pre_cts: [llength $::clock_structure] buffers of the spine's tree, [llength $tree_nets] nets for the tree builder"

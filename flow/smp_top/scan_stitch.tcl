@@ -6,6 +6,7 @@ source $::env(FLOW_COMMON)/scan_stitch.tcl
 set block [ord::get_db_block]
 set lockup_master [[ord::get_db] findMaster DLLx1_ASAP7_75t_R]
 set scan_master [[ord::get_db] findMaster $::env(SCAN_FLOP_CELL)]
+set port_buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
 
 # Take the scan enable from the scan flops
 foreach inst [$block getInsts] {
@@ -77,6 +78,17 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   set box [lindex [$port getBoxes] 0]
   $flop setLocation [expr {[$box xMax] + $step}] [$box yMin]
   $flop setPlacementStatus PLACED
+
+  # The RTL ties scan_out low, so the port got no buffer: give it one, as
+  # every other output has
+  if {[string match *dbBTerm $tail]} {
+    set buffer [odb::dbInst_create $block $port_buffer_master "scan_out_buffer_$chain"]
+    [$buffer findITerm A] connect $previous
+    set previous [odb::dbNet_create $block "scan_out_buffer_${chain}_y"]
+    [$buffer findITerm Y] connect $previous
+    $buffer setLocation [expr {[$box xMax] + $step}] [expr {[$box yMin] + $step}]
+    $buffer setPlacementStatus PLACED
+  }
   reconnect $tail $previous
   puts "Scan chain $chain: through [llength $tiles] tiles back to $::env(SCAN_OUT_PORT)\[$chain\]"
 }
