@@ -427,7 +427,11 @@ repair met every slack on the extracted wires, but the router's first iteration 
 20% of the die and was stopped. It is not part of the flow.
 
 Vt recovery keeps every slew on the nets of a moved cell 20 ps under the SDC's limit (``VT_SLEW_LIMIT`` = 300 ps),
-since an RVT driver has slower edges.
+since an RVT driver has slower edges. It then mends what the routed top still misses by Vt alone (``VT_FIX``): each
+cell on a failing setup path and each driver of a pin over the slew limit goes one Vt faster, and each cell on a
+failing hold path one Vt slower where its setup slack keeps the margin, for at most three rounds. The three Vt of a
+cell share one layout, so no wire changes. In run r08 this took setup from -15.7 to +0.8 ps with 22 cells; it found no
+cell to slow on the failing hold paths, which are RVT already.
 
 Running the flow
 ----------------

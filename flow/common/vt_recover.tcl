@@ -77,6 +77,12 @@ proc vt_slew_ok {inst} {
   return 1
 }
 
+# Every cell's master before any move, so that the moves can be written at the end
+set ::vt_original {}
+foreach inst [$block getInsts] {
+  dict set ::vt_original [$inst getName] [[$inst getMaster] getName]
+}
+
 # Rank the candidates by their slack, most first
 set candidates {}
 foreach inst [$block getInsts] {
@@ -173,15 +179,134 @@ if {1e12 * [sta::worst_slack_cmd max] < $floor} {
 }
 puts "Vt recovery: $moved cells moved"
 
+# Where the level asks for it (VT_FIX), mend what the routed database still
+# misses by Vt alone, since the three Vt of a cell share one layout and no
+# wire changes: every cell on a failing setup path and every driver of a pin
+# over its slew limit goes one Vt faster, and every cell on a failing hold
+# path one Vt slower where its setup slack keeps the margin. Clock tree and
+# dont_touch cells keep their Vt.
+proc vt_step {inst direction} {
+  set master [$inst getMaster]
+  if {[$master isFiller] || [$inst isDoNotTouch]
+      || ![regexp {^(.*)_ASAP7_75t_(SL|L|R)$} [$master getName] -> base vt]} {
+    return 0
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+      return 0
+    }
+  }
+  set order {R L SL}
+  set index [expr {[lsearch $order $vt] + ($direction eq "faster" ? 1 : -1)}]
+  if {$index < 0 || $index >= [llength $order]} {
+    return 0
+  }
+  set target [lindex $order $index]
+  if {$target eq "R" && [regexp {^(XOR2|XNOR2|HA)} $base]} {
+    return 0
+  }
+  set new [[ord::get_db] findMaster ${base}_ASAP7_75t_$target]
+  if {$new eq "NULL"} {
+    return 0
+  }
+  $inst swapMaster $new
+  return 1
+}
+
+# The cells of the data paths that end with negative slack
+proc vt_path_cells {min_max} {
+  set cells {}
+  foreach path_end [find_timing_paths -path_delay $min_max -group_path_count 200 -endpoint_path_count 1 -slack_max 0] {
+    foreach point [get_property $path_end points] {
+      set pin [get_property $point pin]
+      set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+      if {![[$inst getMaster] isBlock]} {
+        dict set cells [$inst getName] $inst
+      }
+    }
+  }
+  return [dict values $cells]
+}
+
+# The drivers of the pins over their slew limit
+proc vt_slew_drivers {} {
+  set report $::env(RESULTS_DIR)/vt_slew.rpt
+  sta::redirect_file_begin $report
+  report_check_types -max_slew -violators
+  sta::redirect_file_end
+  set drivers {}
+  set file [open $report]
+  foreach line [split [read $file] "\n"] {
+    if {![regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name]} {
+      continue
+    }
+    set pin [get_pins -quiet $name]
+    if {![llength $pin]} {
+      continue
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    if {![llength $net]} {
+      continue
+    }
+    foreach driver [get_pins -quiet -of_objects $net -filter "direction==output"] {
+      set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+      dict set drivers [$inst getName] $inst
+    }
+  }
+  close $file
+  file delete $report
+  return [dict values $drivers]
+}
+
+if {[info exists ::env(VT_FIX)] && $::env(VT_FIX)} {
+  for {set round 1} {$round <= 3} {incr round} {
+    set faster 0
+    foreach inst [concat [vt_path_cells max] [vt_slew_drivers]] {
+      incr faster [vt_step $inst faster]
+    }
+    set slower 0
+    foreach inst [vt_path_cells min] {
+      if {[vt_slack $inst] >= $margin && [vt_step $inst slower]} {
+        incr slower
+        lappend ::vt_held $inst
+      }
+    }
+    vt_reload $spef
+    # Take back a slower cell whose setup slack fell under the margin
+    set back 0
+    foreach inst [expr {[info exists ::vt_held] ? $::vt_held : {}}] {
+      if {[vt_slack $inst] < $margin} {
+        vt_step $inst faster
+        incr back
+      }
+    }
+    set ::vt_held {}
+    if {$back} {
+      vt_reload $spef
+    }
+    puts [format "Vt fix round %d: %d cells faster, %d slower, %d taken back, setup WNS %.1f ps, hold WNS %.1f ps, %d slew violations" \
+      $round $faster $slower $back [expr {1e12 * [sta::worst_slack_cmd max]}] [expr {1e12 * [sta::worst_slack_cmd min]}] \
+      [sta::max_slew_violation_count]]
+    if {!$faster && !$slower} {
+      break
+    }
+  }
+}
+
 vt_status after
 file delete $spef
 
-# Write the moves
+# Write the moves: every cell whose master differs from the routed database's
 set list [open $::env(RESULTS_DIR)/vt_moves.tcl w]
 puts $list "# Vt moves, written by flow/common/vt_recover.tcl"
-foreach entry $swapped {
-  set inst [lindex $entry 0]
-  puts $list [list vt_move [$inst getName] [[$inst getMaster] getName]]
+set moves 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $::vt_original $name] && [dict get $::vt_original $name] ne [[$inst getMaster] getName]} {
+    puts $list [list vt_move $name [[$inst getMaster] getName]]
+    incr moves
+  }
 }
 close $list
-puts "Vt recovery: $moved moves in $::env(RESULTS_DIR)/vt_moves.tcl"
+puts "Vt recovery: $moves moves in $::env(RESULTS_DIR)/vt_moves.tcl"

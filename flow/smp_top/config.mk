@@ -80,8 +80,10 @@ export CTS_BALANCE_TOLERANCE = 2
 # leaves unchecked (run r07: SRAM write data nets at 543 ps of slew, routed)
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_COMMON)/grt_repair.tcl
 
-# Vt recovery keeps every slew 20 ps under the SDC's 320 ps limit
+# Vt recovery keeps every slew 20 ps under the SDC's 320 ps limit, then
+# mends the last setup, hold and slew misses of the routed top by Vt alone
 export VT_SLEW_LIMIT = 300
+export VT_FIX = 1
 
 # Final report
 export PRE_FINAL_REPORT_TCL = $(FLOW_LEVEL)/final_report.tcl
