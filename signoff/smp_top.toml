@@ -31,6 +31,11 @@ lef = "$tile_lef/smp_tile.lef"
 gds = "build/smp_tile/results/asap7/smp_tile/base/6_final.gds"
 lib = { slow = "$tile_views/smp_tile_slow.lib", typical = "$tile_views/smp_tile_typical.lib", fast = "$tile_views/smp_tile_fast.lib" }
 
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "one DLLx1 lockup latch after each tile on each of the 8 scan chains (128), which holds the tile's scan bit for half a cycle since the tile's registers are clocked after the next ones (implementation plan, Scan); the flow inserts them when it stitches the chains"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
