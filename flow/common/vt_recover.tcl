@@ -215,9 +215,10 @@ proc vt_step {inst direction} {
 }
 
 # The cells of the data paths that end with negative slack
-proc vt_path_cells {min_max} {
+proc vt_path_cells {min_max {slack_max 0}} {
   set cells {}
-  foreach path_end [find_timing_paths -path_delay $min_max -group_path_count 200 -endpoint_path_count 1 -slack_max 0] {
+  foreach path_end [find_timing_paths -path_delay $min_max -group_path_count 200 -endpoint_path_count 1 \
+                      -slack_max $slack_max] {
     foreach point [get_property $path_end points] {
       set pin [get_property $point pin]
       set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
@@ -259,10 +260,13 @@ proc vt_slew_drivers {} {
   return [dict values $drivers]
 }
 
+# Setup paths count as failing under VT_FIX_SETUP_MARGIN (ps), since
+# sign-off counts the port budgets from the routed clock's mean arrival
+set fix_margin [expr {[info exists ::env(VT_FIX_SETUP_MARGIN)] ? $::env(VT_FIX_SETUP_MARGIN) : 0}]
 if {[info exists ::env(VT_FIX)] && $::env(VT_FIX)} {
   for {set round 1} {$round <= 3} {incr round} {
     set faster 0
-    foreach inst [concat [vt_path_cells max] [vt_slew_drivers]] {
+    foreach inst [concat [vt_path_cells max $fix_margin] [vt_slew_drivers]] {
       incr faster [vt_step $inst faster]
     }
     set slower 0

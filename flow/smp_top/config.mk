@@ -84,6 +84,9 @@ export POST_GLOBAL_ROUTE_TCL = $(FLOW_COMMON)/grt_repair.tcl
 # mends the last setup, hold and slew misses of the routed top by Vt alone
 export VT_SLEW_LIMIT = 300
 export VT_FIX = 1
+# Sign-off times the input budgets from the routed clock's mean arrival and
+# read setup 6.6 ps worse there than the flow (run r08b)
+export VT_FIX_SETUP_MARGIN = 10
 
 # Final report
 export PRE_FINAL_REPORT_TCL = $(FLOW_LEVEL)/final_report.tcl
