@@ -117,3 +117,25 @@ Overflow and DRC are blank where the run stopped before global or detailed routi
      - 0
      - 135,283
      - r07_top_clock
+   * - r08
+     - f8c081c
+     - ``smp_top``
+     - rebuild after the weight stream change: clock tree, setup and hold repair
+     - -1.7
+     -
+     - +8.2
+     -
+     -
+     -
+     - r08_top_rebuild
+   * - r08
+     - b632b46
+     - ``smp_top``
+     - global and detailed route, final with Vt recovery and Vt fix (r08b), full ``signoff`` on r08a
+     - +0.8
+     - 0
+     - -0.8
+     - 0
+     - 0
+     - 135,221
+     - r08_top_rebuild

@@ -10,13 +10,15 @@ of one hardened tile (`smp_tile`) around a top level (`smp_top`) with ten SRAMs,
 The routed tile is in `runs/smp_tile_layout.png`, the placed top in `runs/smp_top_placed.png`.
 
 The design is **not signed off**. The tile has been taken to GDS and brought to the Vt mix, and its full `signoff` run
-(`signoff run signoff/smp_tile.toml --record` on the build of run r06) gives SIGNOFF PASS for `smp_tile`. That run was
-made on a build tree, not by `make signoff` from a clean checkout. The top now has the clock tree of the plan and has
-been routed without a violation, brought to the Vt mix and streamed to GDS (run r07), but it misses setup by 51.3 ps and
-hold by 19.6 ps, and its full `signoff` run has not been made. `make signoff` has not been run through. After run r07
-the weight stream's clock gates were changed to open on `wgt_ready` (commit cceccdf, reason and checks in
-`doc/plan.rst`), so the next build of the top differs from the layout of r07. The table below says what is closed and
-what is open.
+(`signoff run signoff/smp_tile.toml --record`, on the tile build of run r06 and the RTL of commit cceccdf) gives
+SIGNOFF PASS for `smp_tile`. The top was rebuilt in run r08 with the weight stream change (commit cceccdf) and routed
+without a violation, brought to the Vt mix and streamed to GDS. Its first full `signoff` run (database r08a, before the
+last Vt fix) gives SIGNOFF FAIL with 23 checks passed, among them DRC, LVS, routing, IR, power, gate simulation,
+mutants and coverage. What still fails on the final database (r08c) is listed in `signoff/pending` and in the table
+below: hold at FF by 0.75 ps on 3 input endpoints, 2 to 4 pins over the 320 ps slew limit, 49 clock pins over 60 ps
+of slew at TT, the tiles' scan inputs that the flow stitches (`equiv`, `rtl`), and the `rtl` proof of 1,070 registers,
+not yet investigated. Both levels' runs were made on the build tree, not by `make signoff` from a clean checkout, which
+has not been run through.
 
 RTL freeze is declared. The die outline is 695.974 x 319.410 um (2.18:1, 222,301.1 um2), derived in `doc/plan.rst`.
 
@@ -38,21 +40,22 @@ RTL freeze is declared. The die outline is 695.974 x 319.410 um (2.18:1, 222,301
 | Tile utilization | 62% | 61.9% (outline from area) | closed | run r03 |
 | Tile channels | at most 12 um | 9.976 to 10.024 um | closed | run r03 |
 | Die outline | about 2.2:1 | 695.974 x 319.410 um (2.18:1) | closed | run r03 |
-| Static IR drop, top share | 1.6% per rail | VDD 1.34%, VSS 1.40% at an estimated 48 mW a tile | met at placement, sign-off open | run r04 |
+| Static IR drop, top share | 1.6% per rail | VDD 0.587%, VSS 0.577% at the bumps, each tile at the power of its own run (estimate: the SRAM has a typical view only) | closed (top) | signoff ir, run r08 (r08a) |
 | Tile setup and hold, routed, every mode and corner | no negative slack | setup +16.5 ps (SS) after Vt recovery (+40.6 ps before), hold +9.6 ps (FF) | closed (tile) | signoff, run r06 |
 | Tile clock | slew at most 60 ps at TT, port registers within 55 ps | 28.3 ps, 16.5 ps | closed (tile) | signoff, run r02 |
 | Tile routing, DRC, LVS, equivalence, gate simulation, IR, mutants | signoff | pass (SIGNOFF PASS) | closed (tile) | signoff, run r06 |
 | Tile static IR drop | 0.4% | 0.21% | closed (tile) | signoff, run r02 |
-| Top clock tree | groups balanced, hold repairable | groups within 29 ps at SS and 42 ps at FF (r05: 16 and 77 ps), 296 delay cells; hold repair meets every endpoint | closed at CTS | run r07, commit 3b3e3d3 |
-| Top routing and GDS | no overflow, no DRC marker | global route 0 overflow, detailed route 0 violations, merged GDS written | closed in the flow, signoff DRC and LVS not run | run r07, commit 3b3e3d3 |
-| Top setup and hold, routed, every mode and corner | no negative slack | setup -51.3 ps (func, SS, 21 endpoints, the worst five at SRAM write data pins), hold -19.6 ps (FF, 100 endpoints), -12.6 ps (SS, 2) | open | `signoff --only timing`, run r07 |
-| Top slew, capacitance, port buffers | signoff electrical | 54 SRAM data pins over 320 ps at SS (worst 543 ps); `scan_out[*]` without a port buffer | open | `signoff --only timing`, run r07 |
-| Top DRC, LVS, IR, equivalence, full signoff | signoff | not run | open | |
+| Top clock tree | groups balanced, hold repairable | groups within 18.4 ps at SS and 17.7 ps at FF (r07: 29 and 42 ps), 283 delay cells; setup -1.7 ps, hold repair meets every endpoint with 7,989 buffers | closed at CTS | run r08, commit f8c081c |
+| Top routing and GDS | no overflow, no DRC marker | global route 0 overflow, detailed route 0 violations (21 iterations); signoff routing, DRC (448 of 2,240 windows, drawn by the tool) and LVS (metal traced to the cells' pins) pass | closed | signoff, run r08 (r08a) |
+| Top setup and hold, routed, every mode and corner | no negative slack | setup met in every mode and corner; hold -0.75 ps at FF on 3 input endpoints (`req_data` to the request skid register) | setup closed, hold open (pending) | signoff timing, run r08 (r08c, commit aa34f7a) |
+| Top slew, capacitance, port buffers | signoff electrical | 4 pins over 320 ps at SS (worst 344 ps), 2 at TT and FF; capacitance and port buffers pass | open (pending) | signoff timing, run r08 (r08c) |
+| Top full signoff | SIGNOFF PASS | SIGNOFF FAIL, 23 checks passed on r08a; open: equiv and rtl at the tiles' stitched scan inputs, rtl at 1,070 registers (not investigated), hold, slew, clock slew | open (pending) | `signoff run --record`, run r08 |
+| Top clock slew and port skew | at most 60 ps at TT, port registers within 55 ps | 49 of 6,922 pins over, worst 96.6 ps (r07: 227, 201 ps); port registers within 33.4 ps | slew open (pending), port skew closed | signoff clocks, run r08 |
 | Top with the routed tile's views, setup at placement | at least -56 ps | +77.0 ps | closed | `make top-place TILE_VIEW_STAGE=final` |
 | Vt mix after recovery, tile | SLVT at most 25%, RVT at least 35% | 0.6% SLVT, 84.0% RVT (from 24.8% and 65.9%); TT leakage 0.0791 to 0.0112 mW; setup +16.5 ps after | closed (tile) | run r06 |
-| Vt mix after recovery, top | SLVT at most 25%, RVT at least 35% | 1.04% SLVT, 90.70% RVT (from 12.4% and 70.1%), 1.3066 mW leakage at TT | closed (top) | `make vt-final`, run r07 |
-| Scan shift through every chain | every chain | tile: 8 chains pass on the final netlist (run r06); top with the tiles' final netlists: 8 chains pass, 70,698 flops | closed on the build tree | `scripts/scan_sim.py`, run r07 |
-| Top utilization, pins, supply layers, chains (`check_placed.py`) | the plan's | 54 of 54 items pass on the final top | closed on the build tree | run r07 |
+| Vt mix after recovery, top | SLVT at most 25%, RVT at least 35% | 1.05% SLVT, 90.27% RVT (from 12.3% and 69.7%), 1.3074 mW leakage at TT | closed (top) | `make vt-final`, run r08 (r08c) |
+| Scan shift through every chain | every chain | tile: 8 chains pass on the final netlist; top with the tiles' final netlists: 8 chains pass, 70,698 flops | closed on the build tree | `make scan-final`, run r08 (r08c) |
+| Top utilization, pins, supply layers, chains (`check_placed.py`) | the plan's | 54 of 54 items pass on the final top, 28 of 28 on the final tile | closed on the build tree | `make check-final`, run r08 (r08c) |
 | Flat timing of the hierarchy | no negative slack | not run on a routed top (script and selftest in place) | open | `make flat-timing` |
 | Four-state reset simulation | no control output unknown | tile and top pass | closed | `scripts/reset_sim.py` |
 
