@@ -159,7 +159,7 @@ The failures and what became of them:
 - electrical: 6 pins over the 320 ps slew limit at SS (worst 350.7 ps), on nets that the detailed route made longer
   than the global route estimated.
 - clocks: 49 of 6,922 clock pins over 60 ps of slew at TT (r07: 227), the worst 96.6 ps at
-  ``u_wgt_in/g_west[5].column_data[81]``, behind a copy of a split gate that drives a small group alone. Port registers
+  ``u_wgt_in/g_west[5].column_data[81]``, behind a gate that the flow split; the cause is not yet traced. Port registers
   lie within 33.4 ps of the mean arrival (limit 55.5 ps); insertion delay 832 ps at SS.
 
 Final database r08c and sign-off of its timing
@@ -186,3 +186,35 @@ three flavours share one layout, and the RTL is unchanged. That is reasoning, no
 Own scripts on r08c: ``make check-final`` 28 of 28 items on the tile and 54 of 54 on the top, ``make vt-final``
 (top 1.05% SLVT, 90.27% RVT, 1.3074 mW leakage at TT; tile 0.59% and 83.95%), ``make scan-final`` (8 chains of the
 tile, and 8 chains of the top through the tiles' final netlists, 70,698 flops, pass).
+
+Flat timing (r08c)
+------------------
+
+``scripts/flat_timing.py --jobs 2`` (selftest 5 of 5, then the four runs, each about 4 to 6 minutes and up to
+8.2 GB)::
+
+   FAIL func slow   setup    -35.8 ps TNS    -979.4 (86 failing), hold    +24.4 ps TNS       0.0 (0 failing)
+   PASS func fast   setup   +219.1 ps TNS       0.0 (0 failing), hold     +4.6 ps TNS       0.0 (0 failing)
+   PASS shift slow  setup  +4334.2 ps TNS       0.0 (0 failing), hold    +40.3 ps TNS       0.0 (0 failing)
+   PASS shift fast  setup  +4603.9 ps TNS       0.0 (0 failing), hold     +8.8 ps TNS       0.0 (0 failing)
+
+The failing paths run from ``u_seq/cfg_data`` through a chain of five repair buffers along the spine (slews up to
+248 ps) into each tile's ``cfg_data_q`` registers, the worst into ``u_tile_7`` at the east end. Inside the tile the
+input passes three hold buffers and the port buffer (156 ps) before the register. The top's own timing with the tile's
+views passes these paths, so the views read the tile's input side 36 ps more kindly than its netlist does. Open: time
+the tile's ``cfg_data`` inputs against a budget that covers the spine's broadcast, or register the broadcast once more
+in the spine.
+
+Open
+----
+
+- Hold at FF, -0.75 ps on 3 ``req_data`` inputs: needs delay that a Vt move can't give, so a buffer and a route ECO.
+- Slew: 4 pins over 320 ps at SS (worst 344 ps). The flow's global-route repair leaves none; detailed routing made
+  these nets longer.
+- A repair on the routed database, with an incremental detailed route that converges: the trial on r07's routes
+  diverged (761,778 violations at 20% of iteration 0).
+- Clock slew at TT on 49 pins, and the cause of the worst one.
+- equiv and rtl at the tiles' stitched scan inputs; rtl at 1,070 registers.
+- Flat timing: setup -35.8 ps on the configuration broadcast into the tiles.
+- DRC ran on 448 of the 2,240 windows that the tool draws; the rest is not checked.
+- ``make signoff`` from a clean checkout, and ``make handoff`` (the top's views), were not run.

@@ -17,7 +17,8 @@ last Vt fix) gives SIGNOFF FAIL with 23 checks passed, among them DRC, LVS, rout
 mutants and coverage. What still fails on the final database (r08c) is listed in `signoff/pending` and in the table
 below: hold at FF by 0.75 ps on 3 input endpoints, 2 to 4 pins over the 320 ps slew limit, 49 clock pins over 60 ps
 of slew at TT, the tiles' scan inputs that the flow stitches (`equiv`, `rtl`), and the `rtl` proof of 1,070 registers,
-not yet investigated. Both levels' runs were made on the build tree, not by `make signoff` from a clean checkout, which
+not yet investigated. Setup passes at sign-off, but the flat timing of the whole hierarchy misses setup by 35.8 ps on
+the configuration broadcast into the tiles. Both levels' runs were made on the build tree, not by `make signoff` from a clean checkout, which
 has not been run through.
 
 RTL freeze is declared. The die outline is 695.974 x 319.410 um (2.18:1, 222,301.1 um2), derived in `doc/plan.rst`.
@@ -56,7 +57,7 @@ RTL freeze is declared. The die outline is 695.974 x 319.410 um (2.18:1, 222,301
 | Vt mix after recovery, top | SLVT at most 25%, RVT at least 35% | 1.05% SLVT, 90.27% RVT (from 12.3% and 69.7%), 1.3074 mW leakage at TT | closed (top) | `make vt-final`, run r08 (r08c) |
 | Scan shift through every chain | every chain | tile: 8 chains pass on the final netlist; top with the tiles' final netlists: 8 chains pass, 70,698 flops | closed on the build tree | `make scan-final`, run r08 (r08c) |
 | Top utilization, pins, supply layers, chains (`check_placed.py`) | the plan's | 54 of 54 items pass on the final top, 28 of 28 on the final tile | closed on the build tree | `make check-final`, run r08 (r08c) |
-| Flat timing of the hierarchy | no negative slack | not run on a routed top (script and selftest in place) | open | `make flat-timing` |
+| Flat timing of the hierarchy | no negative slack | func SS setup -35.8 ps (86 endpoints, the configuration broadcast from `u_seq` into the tiles' `cfg_data_q` registers); func FF hold +4.6 ps; shift passes at SS and FF | open | `scripts/flat_timing.py`, run r08 (r08c) |
 | Four-state reset simulation | no control output unknown | tile and top pass | closed | `scripts/reset_sim.py` |
 
 Estimates that rest on the typical-only SRAM view or on the placed tile's views are marked as such in the run records.
