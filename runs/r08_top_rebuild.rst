@@ -217,4 +217,5 @@ Open
 - equiv and rtl at the tiles' stitched scan inputs; rtl at 1,070 registers.
 - Flat timing: setup -35.8 ps on the configuration broadcast into the tiles.
 - DRC ran on 448 of the 2,240 windows that the tool draws; the rest is not checked.
-- ``make signoff`` from a clean checkout, and ``make handoff`` (the top's views), were not run.
+- ``make signoff`` from a clean checkout was not run. ``make handoff`` ran on the build tree (r08c): both levels'
+  GDS, LEF, Liberty (one corner a session), netlist, SPEF and SDC in ``build/handoff/``.

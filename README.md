@@ -59,6 +59,7 @@ RTL freeze is declared. The die outline is 695.974 x 319.410 um (2.18:1, 222,301
 | Top utilization, pins, supply layers, chains (`check_placed.py`) | the plan's | 54 of 54 items pass on the final top, 28 of 28 on the final tile | closed on the build tree | `make check-final`, run r08 (r08c) |
 | Flat timing of the hierarchy | no negative slack | func SS setup -35.8 ps (86 endpoints, the configuration broadcast from `u_seq` into the tiles' `cfg_data_q` registers); func FF hold +4.6 ps; shift passes at SS and FF | open | `scripts/flat_timing.py`, run r08 (r08c) |
 | Four-state reset simulation | no control output unknown | tile and top pass | closed | `scripts/reset_sim.py` |
+| Hand-off views of both levels | GDS, LEF, Liberty, netlist, SPEF, SDC by make | written to `build/handoff/` from the build tree (the top's Liberty one corner a session, mean clock arrival 531.6 ps at FF); not yet from a clean checkout | closed on the build tree | `make handoff`, run r08 (r08c) |
 
 Estimates that rest on the typical-only SRAM view or on the placed tile's views are marked as such in the run records.
 Coverage runs in CI from the freeze on.
