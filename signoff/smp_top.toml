@@ -37,7 +37,7 @@ names = ["scan_lockup_*"]
 reason = "one DLLx1 lockup latch after each tile on each of the 8 scan chains (128), which holds the tile's scan bit for half a cycle since the tile's registers are clocked after the next ones (implementation plan, Scan); the flow inserts them when it stitches the chains"
 
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "u_tile_*/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops, lockup latches and chains are inserted and stitched by the flow after placement"
+reason = "scan flops, lockup latches and chains are inserted and stitched by the flow after placement. The tile's scan_in pins, which the RTL ties low, carry the stitched chains; with scan_en low every tile register takes its functional input (the tile's own equiv and rtl checks), so they are held at 0 here, and the shift through the tiles is tested by the project's scan shift simulation"
