@@ -189,7 +189,23 @@ Both modes derate cells and nets by 5% early and late, with 35 ps of setup and 1
 driver and a 10 fF load. The flow times ``func.sdc`` with ``SDC_SCAN_ENABLE_FREE`` set, which leaves ``scan_en`` free, so
 that the scan paths are repaired for hold at 1.111 ns. Paths from ``scan_en`` then get nine periods, as the enable only
 has to settle within one shift cycle. Timing views of the tile are written with ``SDC_TIMING_VIEW`` set, which leaves the
-driver off the clock port.
+drivers off the ports.
+
+Timing views
+------------
+
+``make tile-views`` writes a Liberty view of the routed tile for each corner, each in a session of its own, since with
+several corners loaded the fast view takes the slow corner's clock-to-output. ``write_timing_model`` gives each setup
+and hold check a single value, at the slew that the SDC sets on the input. The top drives some tile inputs far slower
+than a port buffer does: in run r08 the configuration inputs saw 288 ps, and a view written with the ``BUFx4`` driver
+read those paths 50 ps too kindly against the flat timing. ``flow/common/write_views.tcl`` therefore writes the model at
+input slews of 10, 40, 80, 160 and 320 ps (``VIEW_SLEWS``), and ``flow/common/merge_views.py`` merges the five into one
+view whose checks are tables over the input pin's slew. The merge stops if the five views differ anywhere but in the
+values of their checks.
+
+The views still carry no derate, because ``write_timing_model`` times the tile without the SDC's 5% derates, and they
+assume a sharp clock edge at the tile's clock pin. The top's layout flow covers the derate with 12 ps more setup
+uncertainty on the tiles' clock pins (``SDC_TILE_SETUP_MARGIN``), and the flat timing of the hierarchy checks both.
 
 Vt recovery
 -----------

@@ -402,6 +402,12 @@ match) and buffers its registers in groups of at most 16 within 40 um. Each SRAM
 pin, fed from the net that feeds the nearest leaf buffer of the register trees, so that it is clocked at the
 registers' level.
 
+Below small clock gates the builder can still leave a leaf net over registers up to 100 um apart. In run r08 all 49
+register clock pins over 60 ps of slew at TT sat on five such nets, the worst at 96.6 ps. ``post_cts.tcl`` therefore
+splits every leaf net whose registers span more than 40 um (x plus y) or number more than 16, in the same way, and gives
+each further run a copy of the leaf buffer on the same input net, so that every register keeps its count of clock
+levels. Run r09 split 17 nets with 26 copies.
+
 Two steps then align the arrivals. First, each column's delay root is delayed by a chain of ``BUFx4`` cells until
 the column's registers arrive with the tile registers, which is the tile pin arrival plus the tile's insertion delay
 from its view. The chain takes the counts of the SLVT, LVT and RVT cells that give the least error over both corners,
@@ -420,6 +426,13 @@ them once more. In run r07 that left SRAM write data nets, each shared by three 
 ``flow/common/grt_repair.tcl`` at the end of global routing: it estimates the wires again from the final global
 routes and repeats the repair of slew, setup and hold with an incremental global route after each, until no slew is
 over, for at most three rounds. On the routes of run r07 the second round left no slew over.
+
+Two margins in that step cover what the detailed route changes. The detailed route made some long nets slower than
+their global-route estimate: in run r08 a 156 um net from a port buffer went from 275 ps to 344 ps. The repair
+therefore holds slews 25% under the limit (``GRT_REPAIR_SLEW_MARGIN``). Paths from the inputs run on long wires too,
+whose estimate was slower than the routed extraction: the path from ``req_data[62]`` lost 23 ps of hold at FF from
+global to detailed route. For the hold repair of this step the min input delays are lowered by 25 ps
+(``GRT_REPAIR_INPUT_HOLD_MARGIN``), and the SDC is read again afterwards.
 
 A repair on the routed database itself was tried as well (run r08): extraction, repair of slew, setup and hold, the
 changed cells legalized with the others locked, their nets' wires taken out, and the detailed router run again. The

@@ -4,8 +4,10 @@ include flow/common/orfs.mk
 
 TOP_RESULTS = build/smp_top/results/asap7/smp_top/base
 
-# Tile views: from the placed tile until the routed tile's own views exist
+# Tile views: from the placed tile until the routed tile's own views exist,
+# with checks at the input slews of the routed tile's views
 TILE_PLACED_VIEWS = build/smp_top/tileviews
+VIEW_SLEWS = $(shell sed -n 's/^export VIEW_SLEWS = //p' flow/common/asap7.mk)
 TILE_VIEW_STAGE ?= placed
 ifeq ($(TILE_VIEW_STAGE),placed)
 export TILE_LEF = $(TILE_PLACED_VIEWS)/smp_tile.lef
@@ -20,7 +22,7 @@ $(TILE_PLACED_VIEWS)/smp_tile_slow.lib: build/smp_tile/results/asap7/smp_tile/ba
 	mkdir -p $(TILE_PLACED_VIEWS)
 	for corner in slow typical fast; do \
 	  VIEW_CORNER=$$corner VIEW_DIR=$(TILE_PLACED_VIEWS) TILE_ODB=$< FLOW_HOME=$(FLOW_HOME) \
-	    openroad -exit -no_splash -threads 4 flow/smp_top/tile_views.tcl > $(TILE_PLACED_VIEWS)/views_$$corner.log 2>&1 || exit 1; \
+	    VIEW_SLEWS="$(VIEW_SLEWS)" openroad -exit -no_splash -threads 4 flow/smp_top/tile_views.tcl > $(TILE_PLACED_VIEWS)/views_$$corner.log 2>&1 || exit 1; \
 	done
 
 top-tile-views: $(TILE_PLACED_VIEWS)/smp_tile_slow.lib

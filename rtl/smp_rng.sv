@@ -67,7 +67,6 @@ module smp_rng (
   // Select the injection words: k[p mod 3] and k[(p + 1) mod 3] + p
   logic [2:0] pass_next;
   logic [1:0] select_next_0;
-  logic [1:0] select_next_1;
 
   assign pass_next = returning ? ring_pass[1] + 3'd1 : 3'd0;
 
@@ -75,23 +74,18 @@ module smp_rng (
     case (pass_next)
       3'd0: begin
         select_next_0 = 2'd0;
-        select_next_1 = 2'd1;
       end
       3'd1: begin
         select_next_0 = 2'd1;
-        select_next_1 = 2'd2;
       end
       3'd2: begin
         select_next_0 = 2'd2;
-        select_next_1 = 2'd0;
       end
       3'd3: begin
         select_next_0 = 2'd0;
-        select_next_1 = 2'd1;
       end
       default: begin
         select_next_0 = 2'd1;
-        select_next_1 = 2'd2;
       end
     endcase
   end
@@ -116,6 +110,27 @@ module smp_rng (
   logic [2:0]  stage_pass;
   logic [31:0] inject_0;
   logic [31:0] inject_1;
+
+  // Read the two key words of the plan
+  // The second select follows from the first, and the unused code 3 reads word 2, so that no select
+  // reads outside the key schedule.
+  logic [31:0] pick_a;
+  logic [31:0] pick_b;
+
+  assign select_1 = (select_0 == 2'd2) ? 2'd0 : select_0 + 2'd1;
+
+  always_comb begin
+    case (select_0)
+      2'd0: pick_a = key_word[plan_row][0];
+      2'd1: pick_a = key_word[plan_row][1];
+      default: pick_a = key_word[plan_row][2];
+    endcase
+    case (select_1)
+      2'd0: pick_b = key_word[plan_row][0];
+      2'd1: pick_b = key_word[plan_row][1];
+      default: pick_b = key_word[plan_row][2];
+    endcase
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -159,12 +174,11 @@ module smp_rng (
     plan_pass <= pass_next;
     plan_index <= issued[enter_row];
     select_0 <= select_next_0;
-    select_1 <= select_next_1;
     hold_row <= plan_row;
     hold_pass <= plan_pass;
     hold_index <= plan_index;
-    key_a <= key_word[plan_row][select_0];
-    key_b <= key_word[plan_row][select_1];
+    key_a <= pick_a;
+    key_b <= pick_b;
     stage_row <= hold_row;
     stage_pass <= hold_pass;
     inject_0 <= key_a;

@@ -47,7 +47,8 @@ module smp_sampler
     S_OUT
   } state_t;
 
-  state_t state;
+  // Keep the state encoding as written, so that the netlist has the same state register as the RTL
+  (* fsm_encoding = "none" *) state_t state;
   state_t state_next;
   logic   row_select;
 

@@ -26,13 +26,13 @@ if {![info exists ::env(SDC_SCAN_ENABLE_FREE)]} {
 }
 
 # Port drive and load
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
 set_load 10 [all_outputs]
 
-# Drive the clock port too, except where the tile's timing views are written
-# (SDC_TIMING_VIEW), since write_timing_model would add this buffer to every arc.
+# Drive every port but where the tile's timing views are written
+# (SDC_TIMING_VIEW). write_timing_model would add the clock's buffer to every
+# arc, and the views index their checks by the input slew instead.
 if {![info exists ::env(SDC_TIMING_VIEW)]} {
-  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports clk]
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 }
 
 # Port budgets: 65% of the period lies outside the tile, from the mean clock arrival

@@ -32,6 +32,14 @@ set_load 10 [all_outputs]
 # nets to them are long, so repair would otherwise leave them slow.
 set_max_transition 320 [current_design]
 
+# Layout flow margin at the tiles
+if {[info exists ::env(SDC_TILE_SETUP_MARGIN)]} {
+  # The tile's timing views carry no derate, since write_timing_model times the tile without one, so
+  # the layout flow adds the tile's share of it to the paths into the tiles. Sign-off and the flat
+  # timing of the hierarchy keep 35 ps.
+  set_clock_uncertainty -setup [expr {35 + $::env(SDC_TILE_SETUP_MARGIN)}] [get_pins u_tile_*/clk]
+}
+
 # Port budgets count from the mean clock arrival at the registers
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]

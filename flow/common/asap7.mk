@@ -21,6 +21,9 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
 export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES)
 
+# Input slews of the timing views' checks, in ps, up to the SDC's 320 ps limit
+export VIEW_SLEWS = 10 40 80 160 320
+
 # Routing
 export MIN_ROUTING_LAYER = M2
 export MIN_CLK_ROUTING_LAYER = M4

@@ -21,13 +21,39 @@ proc grt_status {label} {
     [sta::max_slew_violation_count]]
 }
 
+# Repair hold from the inputs with more margin where the level asks for it.
+# Their paths are long wires, whose global-route estimate was slower than
+# the routed extraction: in run r08 the path from req_data[62] lost 23 ps of
+# hold at the fast corner from here to the routed database. The min input
+# delays are lowered for the repair only, and the SDC is read again after it.
+proc grt_repair_hold {} {
+  if {![env_var_exists_and_non_empty GRT_REPAIR_INPUT_HOLD_MARGIN]} {
+    repair_timing_helper -hold
+    return
+  }
+  source /opt/signoff/sdc.tcl
+  set ::clock_tree_built 1
+  set outside [at_mean_arrival [get_name [lindex [all_clocks] 0]]]
+  set_input_delay {*}$outside -min [expr {-$::env(GRT_REPAIR_INPUT_HOLD_MARGIN)}] [all_inputs -no_clocks]
+  repair_timing_helper -hold
+  read_sdc $::env(SMP_SDC_FILE)
+  set_propagated_clock [all_clocks]
+}
+
+# Repair slew with a margin where the level asks for it, since the detailed
+# route made some long nets slower than their estimate here (run r08: a
+# 156 um net from 275 ps to 344 ps)
+if {[env_var_exists_and_non_empty GRT_REPAIR_SLEW_MARGIN]} {
+  set ::env(SLEW_MARGIN) $::env(GRT_REPAIR_SLEW_MARGIN)
+}
+
 estimate_parasitics -global_routing
 grt_status before
 for {set round 1} {$round <= 3} {incr round} {
   repair_design_helper
   grt_incremental
   repair_timing_helper -setup
-  repair_timing_helper -hold
+  grt_repair_hold
   grt_incremental
   grt_status "round $round"
   if {[sta::max_slew_violation_count] == 0} {

@@ -13,7 +13,14 @@ export VERILOG_FILES = $(filter-out $(TILE_ONLY:%=rtl/%.sv),$(sort $(wildcard rt
 export SDC_FILE = constraints/smp_top/func.sdc
 export SMP_SDC_FILE = $(SDC_FILE)
 export SDC_SCAN_ENABLE_FREE = 1
+# Setup margin on paths into the tiles, whose views carry no derate. The flat
+# timing of run r08 read the worst such path 9.7 ps slower inside the tile
+# with the 1.05 late derate, and the slew-indexed view left up to 11.4 ps.
+export SDC_TILE_SETUP_MARGIN = 12
 export ABC_CLOCK_PERIOD_IN_PS = 1111
+
+# Register arrays map word by word, as the RTL reads
+export SYNTH_CANONICALIZE_TCL = $(FLOW_COMMON)/synth_memories.tcl
 
 # Hardened tile, from the tile's own run
 export TILE_LEF ?= build/smp_tile/results/asap7/smp_tile/base/smp_tile.lef
@@ -79,6 +86,10 @@ export CTS_BALANCE_TOLERANCE = 2
 # Repair again on the final global routes, which the flow's own repair
 # leaves unchecked (run r07: SRAM write data nets at 543 ps of slew, routed)
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_COMMON)/grt_repair.tcl
+# with margins for what the detailed route changes (run r08: a long net 25%
+# slower than its estimate, input hold paths 23 ps faster)
+export GRT_REPAIR_SLEW_MARGIN = 25
+export GRT_REPAIR_INPUT_HOLD_MARGIN = 25
 
 # Vt recovery keeps every slew 20 ps under the SDC's 320 ps limit, then
 # mends the last setup, hold and slew misses of the routed top by Vt alone

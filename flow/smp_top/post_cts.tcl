@@ -78,6 +78,57 @@ foreach inst [$block getInsts] {
   }
   puts "post_cts: [llength $sinks] registers behind [$inst getName] on [llength $runs] leaf buffers"
 }
+
+# Split the leaf nets that reach too far. Below small clock gates the tree
+# builder can leave a leaf net over registers up to 100 um apart (run r08:
+# all 49 register clock pins over 60 ps at TT sat on five such nets, the worst
+# at 96.6 ps). The registers of such a net are split as above, and each run
+# after the first gets a copy of the leaf buffer on the same input net, so
+# that every register keeps its number of clock levels. Dummy loads stay.
+set leaf_copies 0
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_* [$inst getName]]} {
+    continue
+  }
+  set net [[$inst findITerm Y] getNet]
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [string match {SDF*} [[[$iterm getInst] getMaster] getName]]} {
+      lassign [$iterm getAvgXY] found x y
+      lappend sinks [list $iterm $x $y]
+    }
+  }
+  if {![llength $sinks]} {
+    continue
+  }
+  set runs [split_sinks $sinks]
+  if {[llength $runs] < 2} {
+    continue
+  }
+  set feed [[$inst findITerm A] getNet]
+  foreach run [lrange $runs 1 end] {
+    set x [expr {round([tcl::mathop::+ {*}[lmap sink $run {lindex $sink 1}]] / double([llength $run]))}]
+    set y [expr {round([tcl::mathop::+ {*}[lmap sink $run {lindex $sink 2}]] / double([llength $run]))}]
+    set name clkleaf_far_[incr leaf_copies]
+    set buffer [odb::dbInst_create $block [$inst getMaster] $name]
+    set leaf_net [odb::dbNet_create $block ${name}_net]
+    $leaf_net setSigType CLOCK
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm Y] connect $leaf_net
+    foreach sink $run {
+      [lindex $sink 0] disconnect
+      [lindex $sink 0] connect $leaf_net
+    }
+  }
+  set run [lindex $runs 0]
+  set x [expr {round([tcl::mathop::+ {*}[lmap sink $run {lindex $sink 1}]] / double([llength $run]))}]
+  set y [expr {round([tcl::mathop::+ {*}[lmap sink $run {lindex $sink 2}]] / double([llength $run]))}]
+  $inst setLocation $x $y
+  puts "post_cts: [llength $sinks] registers on [$net getName] split over [llength $runs] leaf buffers"
+}
+puts "post_cts: $leaf_copies leaf buffers added for far registers"
 estimate_parasitics -placement
 
 # Give each SRAM a leaf buffer of its own beside its clock pin, fed from the

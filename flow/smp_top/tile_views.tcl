@@ -16,7 +16,7 @@ foreach vt {L R SL} {
   }
 }
 
-# Read the placed tile and its constraints without a driver on the clock
+# Read the placed tile and its constraints without port drivers
 read_db $::env(TILE_ODB)
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 set ::env(SDC_TIMING_VIEW) 1
@@ -24,8 +24,16 @@ read_sdc constraints/smp_tile/func.sdc
 estimate_parasitics -placement
 set_clock_latency -source 0 [all_clocks]
 
-# Write the timing model, and the abstract once
-write_timing_model $out/smp_tile_$corner.lib
+# Write the timing model at each input slew and merge the checks, as for the
+# routed tile, and the abstract once
+file mkdir $out/slews
+set views {}
+foreach slew $::env(VIEW_SLEWS) {
+  set_input_transition $slew [all_inputs -no_clocks]
+  write_timing_model -library_name smp_tile_$corner -cell_name smp_tile $out/slews/smp_tile_${corner}_$slew.lib
+  lappend views $slew=$out/slews/smp_tile_${corner}_$slew.lib
+}
+exec python3 flow/common/merge_views.py $out/smp_tile_$corner.lib {*}$views >@ stdout
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $out/smp_tile.lef
 }
