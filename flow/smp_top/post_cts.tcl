@@ -42,6 +42,29 @@ proc split_sinks {sinks} {
                  [split_sinks [lrange $sorted $half end]]]
 }
 
+# Centre of a run of registers
+proc run_centre {run} {
+  set x [expr {round([tcl::mathop::+ {*}[lmap sink $run {lindex $sink 1}]] / double([llength $run]))}]
+  set y [expr {round([tcl::mathop::+ {*}[lmap sink $run {lindex $sink 2}]] / double([llength $run]))}]
+  return [list $x $y]
+}
+
+# Put a leaf buffer of a run of registers at its centre, fed from a net
+proc leaf_buffer {name master feed run} {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block $master $name]
+  set leaf_net [odb::dbNet_create $block ${name}_net]
+  $leaf_net setSigType CLOCK
+  $buffer setLocation {*}[run_centre $run]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $feed
+  [$buffer findITerm Y] connect $leaf_net
+  foreach sink $run {
+    [lindex $sink 0] disconnect
+    [lindex $sink 0] connect $leaf_net
+  }
+}
+
 set leaf_master [[ord::get_db] findMaster $::env(CTS_BUF_LIST)]
 set clone_leaves 0
 foreach inst [$block getInsts] {
@@ -61,20 +84,7 @@ foreach inst [$block getInsts] {
   }
   set runs [split_sinks $sinks]
   foreach run $runs {
-    set x [expr {round([tcl::mathop::+ {*}[lmap sink $run {lindex $sink 1}]] / double([llength $run]))}]
-    set y [expr {round([tcl::mathop::+ {*}[lmap sink $run {lindex $sink 2}]] / double([llength $run]))}]
-    set name clkleaf_clone_[incr clone_leaves]
-    set buffer [odb::dbInst_create $block $leaf_master $name]
-    set leaf_net [odb::dbNet_create $block ${name}_net]
-    $leaf_net setSigType CLOCK
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $leaf_net
-    foreach sink $run {
-      [lindex $sink 0] disconnect
-      [lindex $sink 0] connect $leaf_net
-    }
+    leaf_buffer clkleaf_clone_[incr clone_leaves] $leaf_master $net $run
   }
   puts "post_cts: [llength $sinks] registers behind [$inst getName] on [llength $runs] leaf buffers"
 }
@@ -107,25 +117,9 @@ foreach inst [$block getInsts] {
   }
   set feed [[$inst findITerm A] getNet]
   foreach run [lrange $runs 1 end] {
-    set x [expr {round([tcl::mathop::+ {*}[lmap sink $run {lindex $sink 1}]] / double([llength $run]))}]
-    set y [expr {round([tcl::mathop::+ {*}[lmap sink $run {lindex $sink 2}]] / double([llength $run]))}]
-    set name clkleaf_far_[incr leaf_copies]
-    set buffer [odb::dbInst_create $block [$inst getMaster] $name]
-    set leaf_net [odb::dbNet_create $block ${name}_net]
-    $leaf_net setSigType CLOCK
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    [$buffer findITerm A] connect $feed
-    [$buffer findITerm Y] connect $leaf_net
-    foreach sink $run {
-      [lindex $sink 0] disconnect
-      [lindex $sink 0] connect $leaf_net
-    }
+    leaf_buffer clkleaf_far_[incr leaf_copies] [$inst getMaster] $feed $run
   }
-  set run [lindex $runs 0]
-  set x [expr {round([tcl::mathop::+ {*}[lmap sink $run {lindex $sink 1}]] / double([llength $run]))}]
-  set y [expr {round([tcl::mathop::+ {*}[lmap sink $run {lindex $sink 2}]] / double([llength $run]))}]
-  $inst setLocation $x $y
+  $inst setLocation {*}[run_centre [lindex $runs 0]]
   puts "post_cts: [llength $sinks] registers on [$net getName] split over [llength $runs] leaf buffers"
 }
 puts "post_cts: $leaf_copies leaf buffers added for far registers"
