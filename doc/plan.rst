@@ -77,7 +77,9 @@ Clock
 
 There is one functional clock, ``clk``, at 1,111 ps, with 35 ps of setup and 10 ps of hold uncertainty and 5% derates on
 cells and nets, early and late. The SRAMs, which have only a typical timing view, are derated by 10%. Scan shift runs on
-the same clock at 10 ns with ``scan_en`` high.
+the same clock at 10 ns with ``scan_en`` high. In functional mode the paths into the tiles' ``scan_in`` pins have no
+setup check, because they only shift and the tile's registers ignore them while ``scan_en`` is low, as the tile's
+``equiv`` and ``rtl`` checks prove. Their hold is checked in both modes.
 
 The tile's ports get 65% of the period on the top's side (722 ps) and 35% (389 ps) inside the tile. Every tile input is
 captured at the tile edge and every output leaves from a register, so the inside of the tile needs only a clock-to-output

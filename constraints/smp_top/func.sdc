@@ -17,6 +17,11 @@ if {![info exists ::env(SDC_SCAN_ENABLE_FREE)]} {
   set_multicycle_path -hold 8 -from [get_ports scan_en]
 }
 
+# Scan paths into the tiles
+# Leave out the setup of paths into the tiles' scan_in pins, which only shift, at the 10 ns of shift mode. With
+# scan_en low the tile's registers don't read them, which the tile's own equiv and rtl checks prove. Their hold stays.
+set_false_path -setup -through [get_pins u_tile_*/scan_in*]
+
 # Derates
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
