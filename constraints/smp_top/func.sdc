@@ -20,7 +20,10 @@ if {![info exists ::env(SDC_SCAN_ENABLE_FREE)]} {
 # Scan paths into the tiles
 # Leave out the setup of paths into the tiles' scan_in pins, which only shift, at the 10 ns of shift mode. With
 # scan_en low the tile's registers don't read them, which the tile's own equiv and rtl checks prove. Their hold stays.
-set_false_path -setup -through [get_pins u_tile_*/scan_in*]
+# The chains reach the tiles from placement on, where the lockup latches come in.
+if {[llength [get_cells -quiet scan_lockup_*]]} {
+  set_false_path -setup -through [get_pins u_tile_*/scan_in*]
+}
 
 # Derates
 set_timing_derate -early 0.95
