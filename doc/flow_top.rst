@@ -406,7 +406,10 @@ Below small clock gates the builder can still leave a leaf net over registers up
 register clock pins over 60 ps of slew at TT sat on five such nets, the worst at 96.6 ps. ``post_cts.tcl`` therefore
 splits every leaf net whose registers span more than 40 um (x plus y) or number more than 16, in the same way, and gives
 each further run a copy of the leaf buffer on the same input net, so that every register keeps its count of clock
-levels. Run r09 split 17 nets with 26 copies.
+levels. Run r09 split 22 nets with 45 copies, but its routed top still had 176 pins over 60 ps at TT: the builder had
+left some leaf buffers up to 47 um from compact clusters of registers. Every leaf buffer that drives registers alone
+now moves to the centre of its registers, with the builder's dummy loads on its net. On the placement of run r09 that
+moved 640 buffers and took the register clock pins over 55 ps at SS from 168 to 32 by the placement estimate.
 
 Two steps then align the arrivals. First, each column's delay root is delayed by a chain of ``BUFx4`` cells until
 the column's registers arrive with the tile registers, which is the tile pin arrival plus the tile's insertion delay
@@ -434,10 +437,12 @@ whose estimate was slower than the routed extraction: the path from ``req_data[6
 global to detailed route. For the hold repair of this step the min input delays are lowered by 25 ps
 (``GRT_REPAIR_INPUT_HOLD_MARGIN``), and the SDC is read again afterwards.
 
-A repair on the routed database itself was tried as well (run r08): extraction, repair of slew, setup and hold, the
-changed cells legalized with the others locked, their nets' wires taken out, and the detailed router run again. The
-repair met every slack on the extracted wires, but the router's first iteration then grew to 761,778 violations at
-20% of the die and was stopped. It is not part of the flow.
+A repair on the routed database itself was tried as well: extraction, repair of slew, setup and hold, the changed cells
+legalized with the others locked, their nets' wires taken out, and the detailed router run again. With the wires
+extracted in the same session (run r08) the router's first iteration grew to 761,778 violations at 20% of the die. With
+the final SPEF read instead (run r09) it behaved as in a normal route, 2,111 violations after its first iteration, but
+it worked through the whole die at the pace of a full route and was stopped in its second iteration. It is not part of
+the flow.
 
 Vt recovery keeps every slew on the nets of a moved cell 20 ps under the SDC's limit (``VT_SLEW_LIMIT`` = 300 ps),
 since an RVT driver has slower edges. It then mends what the routed top still misses by Vt alone (``VT_FIX``): each

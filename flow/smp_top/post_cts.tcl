@@ -94,35 +94,54 @@ foreach inst [$block getInsts] {
 # all 49 register clock pins over 60 ps at TT sat on five such nets, the worst
 # at 96.6 ps). The registers of such a net are split as above, and each run
 # after the first gets a copy of the leaf buffer on the same input net, so
-# that every register keeps its number of clock levels. Dummy loads stay.
+# that every register keeps its number of clock levels.
+#
+# The builder can also leave a leaf buffer far from a compact cluster (run
+# r09: 176 pins over 60 ps, the worst net's buffer 45 um from its registers).
+# Every leaf buffer that drives registers alone therefore moves to the centre
+# of its first run, and the builder's dummy loads on its net move with it.
 set leaf_copies 0
+set leaf_moves 0
 foreach inst [$block getInsts] {
   if {![string match clkbuf_* [$inst getName]]} {
     continue
   }
   set net [[$inst findITerm Y] getNet]
   set sinks {}
+  set dummies {}
+  set others 0
   foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] && [string match {SDF*} [[[$iterm getInst] getMaster] getName]]} {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set load [$iterm getInst]
+    if {[string match {SDF*} [[$load getMaster] getName]]} {
       lassign [$iterm getAvgXY] found x y
       lappend sinks [list $iterm $x $y]
+    } elseif {[string match clkload* [$load getName]]} {
+      lappend dummies $load
+    } else {
+      incr others
     }
   }
-  if {![llength $sinks]} {
+  if {![llength $sinks] || $others} {
     continue
   }
   set runs [split_sinks $sinks]
-  if {[llength $runs] < 2} {
-    continue
-  }
   set feed [[$inst findITerm A] getNet]
   foreach run [lrange $runs 1 end] {
     leaf_buffer clkleaf_far_[incr leaf_copies] [$inst getMaster] $feed $run
   }
   $inst setLocation {*}[run_centre [lindex $runs 0]]
-  puts "post_cts: [llength $sinks] registers on [$net getName] split over [llength $runs] leaf buffers"
+  foreach dummy $dummies {
+    $dummy setLocation {*}[run_centre [lindex $runs 0]]
+  }
+  incr leaf_moves
+  if {[llength $runs] > 1} {
+    puts "post_cts: [llength $sinks] registers on [$net getName] split over [llength $runs] leaf buffers"
+  }
 }
-puts "post_cts: $leaf_copies leaf buffers added for far registers"
+puts "post_cts: $leaf_moves leaf buffers moved to their registers, $leaf_copies added for far registers"
 estimate_parasitics -placement
 
 # Give each SRAM a leaf buffer of its own beside its clock pin, fed from the
