@@ -139,3 +139,14 @@ Overflow and DRC are blank where the run stopped before global or detailed routi
      - 0
      - 135,221
      - r08_top_rebuild
+   * - r09
+     - cc389ad
+     - ``smp_top``
+     - synthesis to GDS, full ``signoff`` (FAIL: clock slew open, stale pending rows), own scripts (flat timing fails)
+     - +4.5
+     - 0
+     - +3.6
+     - 0
+     - 0
+     - 135,403
+     - r09_closure
