@@ -97,9 +97,18 @@ TILE_FINAL = build/smp_tile/results/asap7/smp_tile/base
 TOP_FINAL = build/smp_top/results/asap7/smp_top/base
 
 signoff:
-	$(MAKE) --no-print-directory signoff-build
-	$(MAKE) --no-print-directory signoff-levels
-	$(MAKE) --no-print-directory signoff-own
+	@mkdir -p build/signoff; status=0; \
+	$(MAKE) --no-print-directory tile-views ORFS_NUM_CORES=8 || exit 1; \
+	echo "signoff: smp_tile sign-off runs beside the top build, log in build/signoff/smp_tile.log"; \
+	signoff run signoff/smp_tile.toml --record -j 4 > build/signoff/smp_tile.log 2>&1 & tile=$$!; \
+	$(MAKE) --no-print-directory top-final TILE_VIEW_STAGE=final ORFS_NUM_CORES=8 || status=1; \
+	wait $$tile; tile_status=$$?; tail -40 build/signoff/smp_tile.log; \
+	echo "signoff: smp_tile exit $$tile_status"; test $$tile_status -eq 0 || status=1; \
+	test $$status -eq 0 || { echo "signoff: the top build failed"; exit 1; }; \
+	signoff run signoff/smp_top.toml --record -j $(SIGNOFF_CORES) || status=1; \
+	$(MAKE) --no-print-directory -k signoff-own || status=1; \
+	echo "signoff: exit $$status (0 only when both levels pass and every own check passes)"; \
+	exit $$status
 
 signoff-build:
 	$(MAKE) --no-print-directory tile-views ORFS_NUM_CORES=8
