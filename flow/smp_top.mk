@@ -14,6 +14,13 @@ export TILE_LEF = $(TILE_PLACED_VIEWS)/smp_tile.lef
 export TILE_SLOW_LIB = $(TILE_PLACED_VIEWS)/smp_tile_slow.lib
 export TILE_FAST_LIB = $(TILE_PLACED_VIEWS)/smp_tile_fast.lib
 export TILE_GDS =
+else
+# Name the routed tile's views here too, since a make that started with the
+# placed views exports those to every make below it
+export TILE_LEF = build/smp_tile/results/asap7/smp_tile/base/smp_tile.lef
+export TILE_SLOW_LIB = build/smp_tile/views/smp_tile_slow.lib
+export TILE_FAST_LIB = build/smp_tile/views/smp_tile_fast.lib
+export TILE_GDS = build/smp_tile/results/asap7/smp_tile/base/6_final.gds
 endif
 
 .PHONY: top-tile-views top-synth top-floorplan top-place top-cts top-grt top-route top-final top-views top-ir top-sources top-check
