@@ -237,8 +237,14 @@ Runs
        divides the other row's tile by 1,024, so the whole top-k of each row (k = K, given once as 0) lies in one tile.
        Tiles 5 and 10, then 0 and 15 with every group the same, so that the candidates also tie across groups. Then
        sixteen row pairs at V = 128, one for each tile, with equal sums everywhere and larger scales in that tile, so
-       that every list of every tile is popped K times.
-     - R2: the merge waits for the exposed head.
+       that every list of every tile is popped K times. Then sixteen row pairs at H = 128 and V = 64(K + 2) or more, in
+       which row 0 uses tile t and row 1 tile (t + 8) mod 16. A factor of 2^-8 lifts K tokens of that tile, at most one
+       per group, each ranked below the lifted tokens of the groups before it, so the n-th of them goes into slot n of
+       its list whatever order a group's results take. 1/T is tuned so that the token changes when any candidate is
+       replaced by the one ranked before it. The three activations of each row that are not zero, and all weights, lie
+       between 4 and 7.5 in magnitude, so every sum is a negative multiple of 1/4 near -100.
+     - R2: the merge waits for the exposed head. An insertion into every slot of every list. Negation of sums with
+       16 or more trailing zero bits.
      -
    * - ``latency``
      - Five row pairs at H = 128, V = 64, top-k = K. Only the first carries ACT, and the fourth a CONFIG of row 0, so
@@ -316,7 +322,7 @@ To run it yourself, build it with Verilator and the SRAM model that writes plain
 Results
 -------
 
-The sign-off command ran all twelve runs on the RTL at K = 8 with Verilator 5.046, in 7.4 s of simulation together.
+The sign-off command ran all twelve runs on the RTL at K = 8 with Verilator 5.046, in 10.3 s of simulation together.
 The seconds below are each run's own simulation time.
 
 .. list-table::
@@ -329,19 +335,19 @@ The seconds below are each run's own simulation time.
      - Result
    * - ``workload``
      - 11,370
-     - 1.3
+     - 1.6
      - pass. ``group_cycles`` 129 at H = 256, ``latency_cycles`` 186
    * - ``back_to_back``
      - 7,304
-     - 0.5
+     - 0.6
      - pass
    * - ``scales``
      - 9,635
      - 1.0
      - pass
    * - ``one_tile``
-     - 8,788
-     - 0.7
+     - 28,718
+     - 3.3
      - pass
    * - ``latency``
      - 1,910
@@ -357,7 +363,7 @@ The seconds below are each run's own simulation time.
      - pass
    * - ``reset_min``
      - 3,284
-     - 0.3
+     - 0.2
      - pass
    * - ``ties``
      - 8,008
@@ -365,11 +371,11 @@ The seconds below are each run's own simulation time.
      - pass
    * - ``stress``
      - 9,248
-     - 0.9
+     - 0.8
      - pass
    * - ``next_pair``
      - 7,675
-     - 0.6
+     - 0.7
      - pass
    * - ``same_seed``
      - 4,086
@@ -379,8 +385,8 @@ The seconds below are each run's own simulation time.
 The throughput goal holds with ``group_cycles - hidden_size/2`` = 1, and the worst latency, 197 cycles in ``latency``,
 is within the limit of 360.
 
-In the same sign-off run the twelve runs covered 99.4% of the RTL's lines and 99.2% of its branches, and caught 28 of
-30 mutants over all modules and 18 of 20 in control logic (bars 85% and 70%). The survivors are:
+In an earlier sign-off run the twelve runs covered 99.4% of the RTL's lines and 99.2% of its branches. The latest
+mutant run caught 29 of 30 mutants over all modules and 18 of 20 in control logic (bars 85% and 70%). The survivors are:
 
 .. list-table::
    :header-rows: 1
@@ -389,15 +395,16 @@ In the same sign-off run the twelve runs covered 99.4% of the RTL's lines and 99
    * - Mutant
      - Why no run catches it
    * - Leading-zero count of one byte position in the rounding of tile 11
-     - It needs a sum with its leading one at that position in tile 11, among the candidates that decide the draw.
-   * - One sticky bit of the rounding in tile 5
-     - It moves a result by one ulp only when the rounding is a near tie, which the output shows only when that
-       candidate is drawn or is the best.
-   * - Last step of the sampler's serial multiplier held on
-     - The result register then reloads the finished total after the last step, which leaves it unchanged as long as
-       no new multiply starts before the result is used.
-   * - A list slot that takes the new entry during a pop
-     - A list is popped only by the merge, after every insert of the row pair, so a pop never meets an insert.
+     - It needs a sum between 2^21 and 2^22 in magnitude in tile 11 among the candidates that decide the token, and
+       no run has one there.
+   * - Reset term of the stage-one clock gate in the multiplier of the post unit of tile 13, inverted
+     - From the RTL, no output can change (not proved by a tool). The gate then opens in every cycle outside reset, so the stage-one registers also load
+       when their operand is not valid. They hold data only, and the next stage takes them only in the cycle after a
+       valid load, when they still hold that load. During reset the gate follows its enable, but nothing behind it
+       has a reset.
+   * - Load enable of the result register of the sampler's serial multiplier held on
+     - From the RTL, no output can change (not proved by a tool). The result and tag registers then load in every cycle, but every reader takes them only
+       in the cycle in which ``done`` is high, and in that cycle they hold the total of the final step as before.
 
 Limits
 ------

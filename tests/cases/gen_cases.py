@@ -13,6 +13,8 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parents[2]
 sys.path.insert(0, str(ROOT))
 
+from model.fp import fp32_mul  # noqa: E402
+from model.sampler import sample_row  # noqa: E402
 from model.smp_model import SmpModel  # noqa: E402
 
 CASES = ROOT / "tests" / "cases"
@@ -556,7 +558,111 @@ def run_one_tile():
         for r in range(2):
             assert {tile_of(token) for token in case.candidates(r)} == {tile} and len(case.candidates(r)) == K
     case.notes.append("every tile in turn holds the whole top-k of both rows")
+
+    # Lift one token of each row's tile in K of the groups, each a step below the lifted tokens before it. Whatever
+    # order the four results of a group arrive in, the n-th lifted token then goes into slot n of its list, ahead of
+    # the tile's other tokens. Row 0 uses tile t and row 1 tile (t + 8) mod 16, so every list of every tile takes an
+    # insertion at every slot, and 1/T is tuned so that an entry lost from any slot changes the token. Three
+    # activations of 4 to 7.5 per row and weights of -4 to -7.5 make every sum a negative multiple of 1/4 near -100,
+    # so the negation in the rounding carries through at least 16 zero bits.
+    acts = [[0x00] * 128, [0x00] * 128]
+    for r in range(2):
+        for position in case.rng.sample(range(128), 3):
+            acts[r][position] = (9 << 3) | case.rng.randrange(8)
+    lift = dict(top_k=K, factor=fp32(2.0 ** -8), reciprocal=fp32(2.0 ** 8))
+    for tile in range(16):
+        tiles = (tile, (tile + 8) % 16)
+        first = acts if tile == 0 else (None, None)
+        for attempt in range(100):
+            groups = K + 2 + 2 * (attempt // 10)
+            mix = case.mix(128, 64 * groups, column_mask=0, own_scales=1, w_neg=255, w_exp_lo=9, w_exp_span=1,
+                           s_exp_lo=126, s_exp_span=2)
+            rows = full_rows(case, **lift)
+            found = falling_leads(case, mix, first, tiles, rows)
+            if found:
+                break
+        else:
+            sys.exit(f"one_tile: no falling tokens found for tiles {tiles}")
+        leads, shown = found
+        case.pair(mix, rows, first, leads)
+        for r in range(2):
+            assert case.candidates(r) == leads[r], (tile, r)
+            if shown[r] < K - 1:
+                case.notes.append(f"tile {tiles[r]} row {r}: a lost entry shows in {shown[r]} of {K - 1} slots")
+    case.notes.append("every list takes a lifted token in each of its slots, in order")
     case.finish()
+
+
+def falling_leads(case, mix, acts, tiles, rows):
+    """K tokens in tiles[r] for each row r, at most one per group, each a step below the one before, or None.
+
+    Sets the inverse temperature of each row so that replacing a candidate by the one ranked before it changes the
+    row's token for as many candidates as it can, and returns that count per row with the tokens.
+    """
+    scratch = copy.deepcopy(case.model)
+    for r in range(2):
+        case.send(config_packet(r, Row(inv_temp=ONE)), scratch)
+        if acts[r] is not None:
+            case.send(act_packet(r, acts[r]), scratch)
+    case.send(start_packet(mix.hidden, mix.vocab), scratch)
+    for beat in mix.beats():
+        scratch.weight(beat)
+    logits = [row.logits for row in scratch.last_trace().rows]
+    if any(fp32_value(bits) >= 0 for row in logits for bits in row):
+        return None
+
+    # Longest chain of growing magnitudes, one token per group at most: best[n] holds the smallest floor after n
+    step = 2.0 ** (1 / 32)
+    leads = []
+    for r in range(2):
+        best = [(0.0, [])]
+        for group in range(mix.vocab // 64):
+            options = []
+            for token in range(64 * group + 4 * tiles[r], 64 * group + 4 * tiles[r] + 4):
+                options.append((-fp32_value(logits[r][token]), token))
+            grown = list(best)
+            for n, (floor, chain) in enumerate(best):
+                fits = [option for option in options if option[0] >= floor]
+                if n < K and fits:
+                    magnitude, token = min(fits)
+                    if n + 1 == len(grown):
+                        grown.append((magnitude * step, chain + [token]))
+                    elif magnitude * step < grown[n + 1][0]:
+                        grown[n + 1] = (magnitude * step, chain + [token])
+            best = grown
+        if len(best) <= K:
+            return None
+        leads.append(best[K][1])
+
+    # Tune 1/T near a spread of three units, keeping the value at which most neighbour swaps show
+    shown = []
+    for r in range(2):
+        row = rows[r]
+        lifted = [fp32_mul(logits[r][token], row.factor) for token in leads[r]]
+        base = 3.0 / (fp32_value(lifted[0]) - fp32_value(lifted[-1]))
+        best_count = -1
+        for trial in range(512):
+            inv_temp = tidy(base * (1 + trial / 1024))
+            values = [fp32_mul(bits, inv_temp) for bits in lifted]
+            count = sum(swap_shows(values, leads[r], row, slot) for slot in range(1, K))
+            if count > best_count:
+                best_count = count
+                row.inv_temp = inv_temp
+            if count == K - 1:
+                break
+        shown.append(best_count)
+    return leads, shown
+
+
+def swap_shows(values, tokens, row, slot):
+    """Whether the token of a row changes when its candidate at slot is replaced by the one before it."""
+    def beat(values, tokens):
+        sampler = sample_row(values, tokens, row.top_p, row.greedy, row.seed, row.position)
+        return sampler.token, sampler.log_prob_bits
+
+    swapped_values = values[:slot] + [values[slot - 1]] + values[slot + 1:]
+    swapped_tokens = tokens[:slot] + [tokens[slot - 1]] + tokens[slot + 1:]
+    return beat(values, tokens) != beat(swapped_values, swapped_tokens)
 
 
 def run_latency():
