@@ -93,8 +93,11 @@ from a register, so no port-to-port path exists.
 The top's clock tree runs a trunk from the west edge to the middle of the spine and branches in balanced pairs to the
 eight tile columns. Each branch feeds the clock pins of an upper and a lower tile and the top registers of that column.
 The top registers are clocked at the arrival of the tile registers, which is the tile pin arrival plus the tile's own
-insertion delay from its timing view. The SRAM clock pins hang on the register tree. Port registers must lie within 55 ps
-of the mean clock arrival.
+insertion delay from its timing view. Each tile clock pin has a clock buffer of its own beside the pin, because the view
+assumes an ideal edge there. A slow edge at the pin lengthens the tile's real insertion delay beyond the view's, so the
+top registers then run early against the tile registers and the mean clock arrival of the flat design moves away from
+the top's own. The SRAM clock pins hang on the register tree. Port registers must lie within 55 ps of the mean clock
+arrival.
 
 Reset
 -----

@@ -150,3 +150,14 @@ Overflow and DRC are blank where the run stopped before global or detailed routi
      - 0
      - 135,403
      - r09_closure
+   * - r11
+     - (this commit)
+     - ``smp_top``
+     - trial on the r09 placement: tile clock pins on buffers of their own, hold mend; clock tree and global route
+     - +0.6
+     -
+     - +15.0
+     - 0
+     -
+     -
+     - r11_tile_clock_pins

@@ -21,6 +21,17 @@ proc grt_status {label} {
     [sta::max_slew_violation_count]]
 }
 
+# Repair hold, by the mend alone where the level asks for it, since the
+# repair's iterations are slow on the global routes and it can stall there
+proc grt_hold {} {
+  if {[env_var_exists_and_non_empty MEND_HOLD_CELL]} {
+    source $::env(FLOW_COMMON)/mend_hold.tcl
+    mend_hold $::env(HOLD_SLACK_MARGIN) 10 -global_routing
+  } else {
+    repair_timing_helper -hold
+  }
+}
+
 # Repair hold from the inputs with more margin where the level asks for it.
 # Their paths are long wires, whose global-route estimate was slower than
 # the routed extraction: in run r08 the path from req_data[62] lost 23 ps of
@@ -28,14 +39,14 @@ proc grt_status {label} {
 # delays are lowered for the repair only, and the SDC is read again after it.
 proc grt_repair_hold {} {
   if {![env_var_exists_and_non_empty GRT_REPAIR_INPUT_HOLD_MARGIN]} {
-    repair_timing_helper -hold
+    grt_hold
     return
   }
   source /opt/signoff/sdc.tcl
   set ::clock_tree_built 1
   set outside [at_mean_arrival [get_name [lindex [all_clocks] 0]]]
   set_input_delay {*}$outside -min [expr {-$::env(GRT_REPAIR_INPUT_HOLD_MARGIN)}] [all_inputs -no_clocks]
-  repair_timing_helper -hold
+  grt_hold
   read_sdc $::env(SMP_SDC_FILE)
   set_propagated_clock [all_clocks]
 }

@@ -12,7 +12,13 @@ estimate_parasitics -placement
 
 # Repair setup, then hold at both corners, and legalize
 repair_timing_helper -setup
-repair_timing_helper -hold
+if {[env_var_exists_and_non_empty MEND_HOLD_CELL]} {
+  source $::env(FLOW_COMMON)/mend_hold.tcl
+  repair_timing_helper -hold
+  mend_hold $::env(HOLD_SLACK_MARGIN) 10 -placement
+} else {
+  repair_timing_helper -hold
+}
 detailed_placement
 estimate_parasitics -placement
 report_worst_slack -max

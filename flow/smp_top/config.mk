@@ -86,10 +86,16 @@ export CTS_BALANCE_TOLERANCE = 2
 # Repair again on the final global routes, which the flow's own repair
 # leaves unchecked (run r07: SRAM write data nets at 543 ps of slew, routed)
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_COMMON)/grt_repair.tcl
+# in place of the flow's own repair there, whose hold repair has no bound and
+# stalled for over 300 iterations on one endpoint at -0.3 ps
+export SKIP_INCREMENTAL_REPAIR = 1
 # with margins for what the detailed route changes (run r08: a long net 25%
 # slower than its estimate, input hold paths 23 ps faster)
 export GRT_REPAIR_SLEW_MARGIN = 25
 export GRT_REPAIR_INPUT_HOLD_MARGIN = 25
+# Put a hold buffer ahead of each endpoint that hold repair leaves under its
+# margin (flow/common/mend_hold.tcl)
+export MEND_HOLD_CELL = BUFx2_ASAP7_75t_R
 
 # Vt recovery keeps every slew 20 ps under the SDC's 320 ps limit, then
 # mends the last setup, hold and slew misses of the routed top by Vt alone

@@ -207,6 +207,46 @@ foreach entry $::sram_clock_pins {
     [expr {$best_distance / 1000.0}]]
 }
 
+# Give each tile clock pin a buffer of its own, 2 um from the pin towards
+# its column's node, so that the pin sees a sharp edge. The tile's timing view
+# assumes an ideal edge at the pin, and the balance delays each pin ahead of
+# its own buffer. In run r09 the delay cells that drove the pins left up to
+# 120 ps of slew at SS, the tiles' registers in flat timing came about 20 ps
+# after the pin arrival plus the view's insertion delay, and the flat mean
+# clock arrival, from which the port budgets count, moved with them. Like the
+# SRAMs' leaf buffers, these stay free of dont_touch, since the balance puts
+# its delay cells ahead of them.
+set ::column_tile_pins {}
+set dbu [$block getDbUnitsPerMicron]
+dict for {column node_name} $::column_nodes {
+  set node [$block findNet $node_name]
+  lassign [[[$node getFirstOutput] getInst] getLocation] node_x node_y
+  set tile_iterms [lmap iterm [$node getITerms] {
+    if {[[[$iterm getInst] getMaster] getName] ne "smp_tile"} continue
+    set iterm
+  }]
+  foreach iterm $tile_iterms {
+    set tile [[$iterm getInst] getName]
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    set step [expr {$node_y > $pin_y ? 2 * $dbu : -2 * $dbu}]
+    set name clkpin_$tile
+    set buffer [odb::dbInst_create $block $leaf_master $name]
+    set net [odb::dbNet_create $block ${name}_net]
+    $net setSigType CLOCK
+    $buffer setLocation $pin_x [expr {$pin_y + $step}]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $node
+    [$buffer findITerm Y] connect $net
+    $iterm disconnect
+    $iterm connect $net
+    dict lappend ::column_tile_pins $column $tile/clk
+    foreach item [list $node $net] {
+      est::estimate_parasitic_net [sta::find_net [$item getName]]
+    }
+  }
+  puts "post_cts: column $column, [llength $tile_iterms] tile clock pins on buffers of their own"
+}
+
 # Mean arrival of a list of pins at each corner in ps, with an offset per corner
 proc mean_arrivals {pins {offsets {}}} {
   set sums {}
@@ -264,11 +304,7 @@ proc tile_offsets {} {
 # Shortfall of a column's registers against its tiles' registers, per corner
 proc column_shortfall {column} {
   set root [dict get $::column_roots $column]
-  set node [[ord::get_db_block] findNet [dict get $::column_nodes $column]]
-  set tiles [lmap iterm [$node getITerms] {
-    if {[[[$iterm getInst] getMaster] getName] ne "smp_tile"} continue
-    string cat [[$iterm getInst] getName] /clk
-  }]
+  set tiles [dict get $::column_tile_pins $column]
   set registers [register_pins_below [[[[ord::get_db_block] findInst $root] findITerm Y] getNet]]
   set tile_means [mean_arrivals $tiles [tile_offsets]]
   set register_means [mean_arrivals $registers]
