@@ -150,8 +150,20 @@ Overflow and DRC are blank where the run stopped before global or detailed routi
      - 0
      - 135,403
      - r09_closure
+   * - r10
+     - 6d00fe5
+     - both
+     - ``make signoff`` from a clean checkout: both levels to GDS, ``signoff`` (tile PASS, top FAIL on clock slew, port
+       skew and one data slew), own checks (flat timing fails)
+     - +5.3
+     - 0
+     - +7.6
+     - 0
+     - 0
+     - 135,651
+     - r10_clean_signoff
    * - r11
-     - (this commit)
+     - 49ec2fa
      - ``smp_top``
      - trial on the r09 placement: tile clock pins on buffers of their own, hold mend; clock tree and global route
      - +0.6

@@ -9,16 +9,19 @@ of one hardened tile (`smp_tile`) around a top level (`smp_top`) with ten SRAMs,
 
 The routed tile is in `runs/smp_tile_layout.png`, the placed top in `runs/smp_top_placed.png`.
 
-The design is **not signed off**. The tile's layout dates from run r06. Its timing views were written again in run r09,
-now with checks indexed by input slew, and its full `signoff` run on them (`signoff run signoff/smp_tile.toml`, commit
-b6f8c58) gives SIGNOFF PASS for `smp_tile`. The top was rebuilt in run r09 from synthesis, with fixes for what run r08
-left open. It routed without a violation and was brought to the Vt mix and streamed to GDS. Its full `signoff` run on
-that database (`signoff run signoff/smp_top.toml --record`, commit cc389ad) passes setup and hold in every mode and
-corner, slew, `rtl`, `equiv`, DRC, LVS, routing, IR and gate simulation. What fails is clock-pin slew at TT (176 pins
-over 60 ps, the worst 168.7 ps; open in `signoff/pending`), and the three checks whose pending rows that run found
-stale (hold, slew and `rtl`, since removed). The project's flat timing of the whole hierarchy misses setup at SS by
-16.0 ps on 32 input paths. Both levels were built on the build tree. `make signoff` from a clean checkout has not been
-run through: one was started for this run's work and stopped in the tile's route, to free the machine for the fixes.
+The design is **not signed off**. `make signoff` ran through from a clean checkout for the first time in run r10
+(commit 6d00fe5): both levels from synthesis to GDS, `signoff` at each level, then the project's own checks. It gives
+SIGNOFF PASS for `smp_tile`. For `smp_top` it gives SIGNOFF FAIL: setup and hold pass in every mode and corner, as do
+`rtl`, `equiv`, LVS, routing, IR and gate simulation, but one data pin is over the slew limit (385.4 ps against 320),
+one port register lies 79.7 ps from the mean clock arrival (limit 55.5), and nine clock pins are over 60 ps at TT (r09:
+176). DRC passes on the windows that the tool drew. Of the own checks, the flat timing of the whole hierarchy misses
+setup at SS by 10.6 ps on 44 input paths, and the reset simulation, scan shift, `check_placed.py` and Vt mix pass. The
+three `signoff` misses stand in `signoff/pending`. The run took 285 minutes at 8 threads.
+
+Run r11 (commit 49ec2fa) gives each tile clock pin a buffer of its own, which brings the flat mean clock arrival to within
+1.9 ps of the top's own (13.7 ps before), and replaces the stalling hold repair on the global routes by a hold mend. It
+was judged at global route only: setup +0.6 ps, hold +15.0 ps, 0 overflow, in 45 minutes against 92 in run r10. The
+next `make signoff` carries it.
 
 RTL freeze is declared. The die outline is 695.974 x 319.410 um (2.18:1, 222,301.1 um2), derived in `doc/plan.rst`.
 
@@ -29,7 +32,7 @@ RTL freeze is declared. The die outline is 695.974 x 319.410 um (2.18:1, 222,301
 | Testbench on RTL, both levels | every run passes | 12 of 12 runs pass, 7 s | closed | `make bench`, commit cb02f79 |
 | Coverage, top | 90% lines and branches | 99.4% lines, 99.2% branches | closed | signoff, run r09 (commit cc389ad) |
 | Coverage, tile | 90% lines and branches | 98.6% lines, 97.8% branches | closed | `make coverage`, commit 192a7cf |
-| Mutants, top | 26 of 30, 14 of 20 control | 28 of 30, 17 of 20 (survivors listed in the run record) | closed | signoff mutants, commit b6f8c58 |
+| Mutants, top | 26 of 30, 14 of 20 control | 29 of 30, 18 of 20 (survivors and their reasons in `doc/verification.rst`) | closed | `signoff run --only mutants` on the tests of commit 6ee7c26 |
 | Mutants, tile | 26 of 30, 14 of 20 control | 27 of 30, 17 of 20 (with the tile bench; 73.3% of all by the design bench alone, which binds at a release) | closed for sign-off, open for release | signoff, run r06 |
 | Throughput overhead (`group_cycles - H/2`) | at most 1 | 1 (129 cycles at H = 256) | closed | bench workload, commit cb02f79 |
 | Latency, last beat to second token | at most 360 cycles | 197 (worst run) | closed | bench, commit cb02f79 |
@@ -40,25 +43,26 @@ RTL freeze is declared. The die outline is 695.974 x 319.410 um (2.18:1, 222,301
 | Tile utilization | 62% | 61.9% (outline from area) | closed | run r03 |
 | Tile channels | at most 12 um | 9.976 to 10.024 um | closed | run r03 |
 | Die outline | about 2.2:1 | 695.974 x 319.410 um (2.18:1) | closed | run r03 |
-| Static IR drop, top share | 1.6% per rail | VDD 0.519%, VSS 0.758% at the bumps, each tile at the power of its own run (estimate: the SRAM has a typical view only) | closed (top) | signoff ir, run r09 |
-| Tile setup and hold, routed, every mode and corner | no negative slack | setup +16.5 ps (SS) after Vt recovery (+40.6 ps before), hold +9.6 ps (FF) | closed (tile) | signoff, run r06 |
+| Static IR drop, top share | 1.6% per rail | VDD 0.521%, VSS 0.683% at the bumps, each tile at the power of its own run (estimate: the SRAM has a typical view only) | closed (top) | signoff ir, run r10 (commit 6d00fe5) |
+| Tile setup and hold, routed, every mode and corner | no negative slack | setup +16.0 ps (SS) after Vt recovery, hold +10.0 ps (FF) | closed (tile) | `make signoff`, run r10 (commit 6d00fe5) |
 | Tile clock | slew at most 60 ps at TT, port registers within 55 ps | 28.3 ps, 16.5 ps | closed (tile) | signoff, run r02 |
-| Tile routing, DRC, LVS, equivalence, gate simulation, IR, mutants | signoff | pass (SIGNOFF PASS, 27 checks, with the slew-indexed views of run r09) | closed (tile) | signoff, run r09 (commit b6f8c58) |
+| Tile routing, DRC, LVS, equivalence, gate simulation, IR, mutants | signoff | SIGNOFF PASS, 25 checks (lock N/A in that run, passed alone at the same commit) | closed (tile) | `make signoff`, run r10 (commit 6d00fe5) |
 | Tile static IR drop | 0.4% | 0.21% | closed (tile) | signoff, run r02 |
-| Top clock tree | groups balanced, hold repairable | groups within 21.7 ps at SS and 37.1 ps at FF, 242 delay cells, 22 far leaf nets split; setup -5.3 ps, hold repair meets every endpoint with 8,161 buffers | closed at CTS | run r09, commit b6f8c58 |
-| Top routing and GDS | no overflow, no DRC marker | global route 0 overflow, detailed route 0 violations (26 iterations, 1,104,680 um); signoff routing, DRC (448 of 2,240 windows, drawn by the tool) and LVS (metal traced to the cells' pins) pass | closed | signoff, run r09 |
-| Top setup and hold, routed, every mode and corner | no negative slack | setup +4.5 ps at SS (`tok_ready` to `u_tok_out`), hold +3.6 ps at FF, in both modes at every corner | closed | signoff timing, run r09 (commit cc389ad) |
-| Top slew, capacitance, port buffers | signoff electrical | no pin over the limits (r08: 4 pins over 320 ps) | closed | signoff electrical, run r09 |
-| Top full signoff | SIGNOFF PASS | SIGNOFF FAIL with 25 checks passed; failed: clock slew (pending) and three pending rows that had become stale (hold, slew, `rtl`: all their items pass, rows since removed) | open (pending) | `signoff run --record`, run r09 |
-| Top clock slew and port skew | at most 60 ps at TT, port registers within 55.5 ps | 176 of 6,869 pins over, worst 168.7 ps (r08: 49, 96.6 ps): leaf buffers left far from their registers, fix committed (caf0318) but not yet routed; port registers within 47.9 ps | slew open (pending), port skew closed | signoff clocks, run r09 |
+| Top clock tree | groups balanced, hold repairable | groups within 22.7 ps at SS and 22.6 ps at FF, 312 delay cells, 640 leaf buffers moved to their registers; setup -15.8 ps, hold +8.3 ps after 9,641 hold buffers | closed at CTS | run r10 (commit 6d00fe5) |
+| Top routing and GDS | no overflow, no DRC marker | global route 0 overflow, detailed route 0 violations (22 iterations, 1,116,182 um); signoff routing, DRC (448 of 2,240 windows, drawn by the tool) and LVS (metal traced to the cells' pins) pass | closed | `make signoff`, run r10 (commit 6d00fe5) |
+| Top setup and hold, routed, every mode and corner | no negative slack | setup +5.3 ps at SS, hold +7.6 ps at FF, in both modes at every corner (after the Vt fix made 251 cells faster; -48.0 ps before) | closed | `make signoff`, run r10 (commit 6d00fe5) |
+| Top slew, capacitance, port buffers | signoff electrical | 1 pin over 320 ps: `u_wgt_in/g_west[7].column_data[4]/D` at 385.4 ps (r09: none) | open (pending) | `make signoff`, run r10 (commit 6d00fe5) |
+| Top full signoff | SIGNOFF PASS | SIGNOFF FAIL with 27 checks passed; failed: clocks (slew, port skew) and electrical (one slew) | open (pending) | `make signoff`, run r10 (commit 6d00fe5) |
+| Top clock slew and port skew | at most 60 ps at TT, port registers within 55.5 ps | 9 of 6,869 pins over, worst 76.9 ps at a lockup latch (r09: 176, 168.7 ps); `u_wgt_in/act_load` at 79.7 ps from the mean at SS, the other 1,261 port registers within | open (pending) | `make signoff`, run r10 (commit 6d00fe5) |
 | Top with the routed tile's views, setup at placement | at least -56 ps | +77.0 ps | closed | `make top-place TILE_VIEW_STAGE=final` |
-| Vt mix after recovery, tile | SLVT at most 25%, RVT at least 35% | 0.6% SLVT, 84.0% RVT (from 24.8% and 65.9%); TT leakage 0.0791 to 0.0112 mW; setup +16.5 ps after | closed (tile) | run r06 |
-| Vt mix after recovery, top | SLVT at most 25%, RVT at least 35% | 1.28% SLVT, 89.32% RVT (from 13.7% and 68.0%), 1.3088 mW leakage at TT | closed (top) | `make vt-final`, run r09 |
-| Scan shift through every chain | every chain | tile: 8 chains pass on the final netlist; top with the tiles' final netlists: 8 chains pass, 70,645 flops | closed on the build tree | `make scan-final`, run r09 |
-| Top utilization, pins, supply layers, chains (`check_placed.py`) | the plan's | 54 of 54 items pass on the final top, 28 of 28 on the final tile | closed on the build tree | `make check-final`, run r09 |
-| Flat timing of the hierarchy | no negative slack | func SS setup -16.0 ps on 32 input paths (`tok_ready`, `wgt_data`), whose budgets count from the mean clock arrival, which the flat session takes over the tiles' registers too (reference register in `u_tile_10` at 893 ps at SS, the top's own mean 821 ps); func FF hold +3.6 ps; shift passes at SS and FF (r08: -35.8 ps on the configuration broadcast) | open | `scripts/flat_timing.py`, run r09 |
-| Four-state reset simulation | no control output unknown | tile and top pass | closed | `scripts/reset_sim.py` |
-| Hand-off views of both levels | GDS, LEF, Liberty, netlist, SPEF, SDC by make | written to `build/handoff/` from the build tree of run r09 by the commands of `make handoff` (the views one corner a session, with slew-indexed checks) | closed on the build tree | run r09 |
+| Vt mix after recovery, tile | SLVT at most 25%, RVT at least 35% | 0.60% SLVT, 83.61% RVT, 0.0113 mW leakage at TT | closed (tile) | `make signoff`, run r10 (commit 6d00fe5) |
+| Vt mix after recovery, top | SLVT at most 25%, RVT at least 35% | 1.01% SLVT, 88.67% RVT (from 13.2% and 69.5%), 1.3092 mW leakage at TT | closed (top) | `make signoff`, run r10 (commit 6d00fe5) |
+| Scan shift through every chain | every chain | tile: 8 chains pass on the final netlist; top with the tiles' final netlists: 8 chains pass, 70,645 flops | closed | `make signoff`, run r10 (commit 6d00fe5) |
+| Top utilization, pins, supply layers, chains (`check_placed.py`) | the plan's | 54 of 54 items pass on the final top, 28 of 28 on the final tile | closed | `make signoff`, run r10 (commit 6d00fe5) |
+| Flat timing of the hierarchy | no negative slack | func SS setup -10.6 ps on 44 input paths (`wgt_data` into `u_wgt_in`), whose budgets count from a reference register inside a tile, since the tiles' registers ran later than the top's; func FF hold +7.6 ps; shift passes at SS and FF. Run r11's tile clock-pin buffers bring the flat mean arrival to within 1.9 ps of the top's (estimate at the tree, not routed) | open | `make signoff`, run r10 (commit 6d00fe5); run r11 |
+| Four-state reset simulation | no control output unknown | tile and top pass | closed | `make signoff`, run r10 (commit 6d00fe5) |
+| `make signoff` from a clean checkout | every level and own check passes | ran through in 285 minutes: `smp_tile` SIGNOFF PASS, `smp_top` SIGNOFF FAIL (clocks, electrical), flat timing fails, other own checks pass; exit 1 | open | run r10 (commit 6d00fe5), `runs/signoff.csv` recorded from it |
+| Hand-off views of both levels | GDS, LEF, Liberty, netlist, SPEF, SDC by make | written to `build/handoff/` from the build tree of run r09 by the commands of `make handoff` (the views one corner a session, with slew-indexed checks); not rebuilt from run r10 | closed on the build tree | run r09 |
 
 Estimates that rest on the typical-only SRAM view or on the placed tile's views are marked as such in the run records.
 Coverage runs in CI from the freeze on.
@@ -68,10 +72,15 @@ Known weaknesses, besides the open rows above:
 - The tile's timing views carry no derate and assume a sharp clock edge at the tile's clock pin. The top's layout flow
   adds 12 ps of setup margin at the tile clock pins, and the flat timing checks both, but sign-off's top timing reads
   the views as given.
-- The balance drives eight tile clock pins through `HB1xp67` delay cells, at about 118 ps of slew at SS.
+- The balance drove eight tile clock pins through `HB1xp67` delay cells, at about 118 ps of slew at SS. Commit 49ec2fa
+  gives each tile clock pin a buffer of its own, judged at global route only (run r11).
+- Hold repair stalls on single endpoints after the tree and on the global routes (run r10: 24 minutes in one repair).
+  Commit 49ec2fa adds a mend that puts one hold buffer ahead of each endpoint left under the margin. It used 3,445
+  buffers in run r11, more than a repair that shares buffers between endpoints would, and is not yet routed.
 - Three of the `rtl` check's 24,332 compare points (`u_sampler.u_multiplier.digits[21..23]`) rest on random cycles.
-- The top's mutants leave three control survivors (`smp_clock_gate`, `smp_serial_mul`, `smp_cand_list`) that have no
-  better test yet; the tile's score relies on the tile bench.
+- The top's mutants leave two control survivors (`smp_clock_gate`, `smp_serial_mul`) that change no output by reading
+  of the RTL, which no tool has proved, and one survivor in the leading-zero count of tile 11 that no run reaches. The
+  tile's score relies on the tile bench.
 - DRC runs on the windows that the tool draws (448 of 2,240). A repair on the routed database is not part of the flow:
   its trial in run r09 did not diverge but was stopped in its second router iteration.
 - The M9 straps are 3.6 um wide, which passes the deck but not the 2 um of the rule's text.
