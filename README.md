@@ -19,7 +19,7 @@ setup at SS by 10.6 ps on 44 input paths, and the reset simulation, scan shift, 
 three `signoff` misses stand in `signoff/pending`. The run took 285 minutes at 8 threads.
 
 Run r11 (commit 49ec2fa) gives each tile clock pin a buffer of its own, which brings the flat mean clock arrival to within
-1.9 ps of the top's own (13.7 ps before), and replaces the stalling hold repair on the global routes by a hold mend. It
+1.9 ps of the top's own (13.7 ps without them in the same trial), and replaces the stalling hold repair on the global routes by a hold mend. It
 was judged at global route only: setup +0.6 ps, hold +15.0 ps, 0 overflow, in 45 minutes against 92 in run r10. The
 next `make signoff` carries it.
 
@@ -76,7 +76,7 @@ Known weaknesses, besides the open rows above:
   gives each tile clock pin a buffer of its own, judged at global route only (run r11).
 - Hold repair stalls on single endpoints after the tree and on the global routes (run r10: 24 minutes in one repair).
   Commit 49ec2fa adds a mend that puts one hold buffer ahead of each endpoint left under the margin. It used 3,445
-  buffers in run r11, more than a repair that shares buffers between endpoints would, and is not yet routed.
+  buffers in run r11 and is not yet routed.
 - Three of the `rtl` check's 24,332 compare points (`u_sampler.u_multiplier.digits[21..23]`) rest on random cycles.
 - The top's mutants leave two control survivors (`smp_clock_gate`, `smp_serial_mul`) that change no output by reading
   of the RTL, which no tool has proved, and one survivor in the leading-zero count of tile 11 that no run reaches. The
