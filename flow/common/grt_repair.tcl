@@ -58,10 +58,26 @@ if {[env_var_exists_and_non_empty GRT_REPAIR_SLEW_MARGIN]} {
   set ::env(SLEW_MARGIN) $::env(GRT_REPAIR_SLEW_MARGIN)
 }
 
+# Repair slew and capacitance, and buffer long wires where the level gives a
+# longest wire. In run r10 a 215 um net into a port register passed here and
+# came out of detailed routing at 385 ps of slew against 320 allowed, the only
+# slew miss of the routed top; of its 53,821 driven signal nets, 76 reached beyond
+# 140 um from their driver.
+proc grt_repair_design {} {
+  if {![env_var_exists_and_non_empty GRT_REPAIR_MAX_WIRE_LENGTH]} {
+    repair_design_helper
+    return
+  }
+  set args [list -verbose -max_wire_length $::env(GRT_REPAIR_MAX_WIRE_LENGTH)]
+  append_env_var args CAP_MARGIN -cap_margin 1
+  append_env_var args SLEW_MARGIN -slew_margin 1
+  log_cmd repair_design {*}$args
+}
+
 estimate_parasitics -global_routing
 grt_status before
 for {set round 1} {$round <= 3} {incr round} {
-  repair_design_helper
+  grt_repair_design
   grt_incremental
   repair_timing_helper -setup
   grt_repair_hold

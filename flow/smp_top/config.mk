@@ -92,6 +92,9 @@ export SKIP_INCREMENTAL_REPAIR = 1
 # with margins for what the detailed route changes (run r08: a long net 25%
 # slower than its estimate, input hold paths 23 ps faster)
 export GRT_REPAIR_SLEW_MARGIN = 25
+# and buffer wires longer than 150 um, whose routed slew the estimate missed
+# by more than that margin (run r10: 215 um, 385 ps routed)
+export GRT_REPAIR_MAX_WIRE_LENGTH = 150
 export GRT_REPAIR_INPUT_HOLD_MARGIN = 25
 # Put a hold buffer ahead of each endpoint that hold repair leaves under its
 # margin (flow/common/mend_hold.tcl)

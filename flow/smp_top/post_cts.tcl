@@ -100,6 +100,11 @@ foreach inst [$block getInsts] {
 # r09: 176 pins over 60 ps, the worst net's buffer 45 um from its registers).
 # Every leaf buffer that drives registers alone therefore moves to the centre
 # of its first run, and the builder's dummy loads on its net move with it.
+#
+# The scan lockup latches count as registers here. In run r10 the eight
+# lockups after tile 12 shared a leaf net with three flops, 38 um from its
+# buffer, and were the eight worst clock pins at TT (76.9 ps, limit 60): the
+# net was passed over because a latch counted as some other load.
 set leaf_copies 0
 set leaf_moves 0
 foreach inst [$block getInsts] {
@@ -115,7 +120,7 @@ foreach inst [$block getInsts] {
       continue
     }
     set load [$iterm getInst]
-    if {[string match {SDF*} [[$load getMaster] getName]]} {
+    if {[string match {SDF*} [[$load getMaster] getName]] || [string match {DLL*} [[$load getMaster] getName]]} {
       lassign [$iterm getAvgXY] found x y
       lappend sinks [list $iterm $x $y]
     } elseif {[string match clkload* [$load getName]]} {
