@@ -6,7 +6,11 @@ proc vt_move {name master} {
   if {$inst eq "NULL"} {
     error "vt_apply: no instance $name"
   }
+  # A clock delay cell moved for port skew is dont_touch against resizing
+  set held [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
   $inst swapMaster [[ord::get_db] findMaster $master]
+  $inst setDoNotTouch $held
   incr ::vt_moved
 }
 

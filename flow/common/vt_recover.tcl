@@ -260,6 +260,13 @@ proc vt_slew_drivers {} {
   return [dict values $drivers]
 }
 
+# Bring the port registers' clock arrivals into the window where the level
+# gives one (VT_PORT_SKEW, ps), ahead of the fix, which then mends the timing
+if {[info exists ::env(VT_PORT_SKEW)] && $::env(VT_PORT_SKEW) ne ""} {
+  source $::env(FLOW_COMMON)/vt_port_skew.tcl
+  vt_port_skew $spef $::env(VT_PORT_SKEW) $::env(VT_PORT_SKEW_GROUP)
+}
+
 # Setup paths count as failing under VT_FIX_SETUP_MARGIN (ps), since
 # sign-off counts the port budgets from the routed clock's mean arrival
 set fix_margin [expr {[info exists ::env(VT_FIX_SETUP_MARGIN)] ? $::env(VT_FIX_SETUP_MARGIN) : 0}]

@@ -107,6 +107,11 @@ export VT_FIX = 1
 # Sign-off times the input budgets from the routed clock's mean arrival and
 # read setup 6.6 ps worse there than the flow (run r08b)
 export VT_FIX_SETUP_MARGIN = 10
+# Port registers within 40 ps of the mean clock arrival at SS and FF, against
+# sign-off's 55.5 ps at every corner, by the Vt of clock cells that serve at
+# most 40 registers (run r10: u_wgt_in/act_load at 79.7 ps after routing)
+export VT_PORT_SKEW = 40
+export VT_PORT_SKEW_GROUP = 40
 
 # Final report
 export PRE_FINAL_REPORT_TCL = $(FLOW_LEVEL)/final_report.tcl
