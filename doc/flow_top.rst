@@ -410,6 +410,9 @@ levels. Run r09 split 22 nets with 45 copies, but its routed top still had 176 p
 left some leaf buffers up to 47 um from compact clusters of registers. Every leaf buffer that drives registers alone
 now moves to the centre of its registers, with the builder's dummy loads on its net. On the placement of run r09 that
 moved 640 buffers and took the register clock pins over 55 ps at SS from 168 to 32 by the placement estimate.
+The scan lockup latches count as registers in this split. In run r10 the eight lockups after tile 12 shared a leaf net
+with three flops 38 um from its buffer, and were the worst clock pins at TT (76.9 ps), because the split had passed
+over a net with a latch on it.
 
 Two steps then align the arrivals. First, each column's delay root is delayed by a chain of ``BUFx4`` cells until
 the column's registers arrive with the tile registers, which is the tile pin arrival plus the tile's insertion delay
@@ -435,7 +438,10 @@ their global-route estimate: in run r08 a 156 um net from a port buffer went fro
 therefore holds slews 25% under the limit (``GRT_REPAIR_SLEW_MARGIN``). Paths from the inputs run on long wires too,
 whose estimate was slower than the routed extraction: the path from ``req_data[62]`` lost 23 ps of hold at FF from
 global to detailed route. For the hold repair of this step the min input delays are lowered by 25 ps
-(``GRT_REPAIR_INPUT_HOLD_MARGIN``), and the SDC is read again afterwards.
+(``GRT_REPAIR_INPUT_HOLD_MARGIN``), and the SDC is read again afterwards. The margin did not cover every net: in run
+r10 a 215 um net into a port register came out of the detailed route at 385 ps. The repair therefore also buffers
+every wire longer than 150 um (``GRT_REPAIR_MAX_WIRE_LENGTH``), which in r10 would have touched 76 of 53,821 driven
+nets.
 
 A repair on the routed database itself was tried as well: extraction, repair of slew, setup and hold, the changed cells
 legalized with the others locked, their nets' wires taken out, and the detailed router run again. With the wires
@@ -450,6 +456,14 @@ cell on a failing setup path and each driver of a pin over the slew limit goes o
 failing hold path one Vt slower where its setup slack keeps the margin, for at most three rounds. The three Vt of a
 cell share one layout, so no wire changes. In run r08 this took setup from -15.7 to +0.8 ps with 22 cells; it found no
 cell to slow on the failing hold paths, which are RVT already.
+
+The balance works on placement parasitics, and the routed wires move some groups. In run r10 the group of
+``u_wgt_in/act_load`` came 79.7 ps after the mean arrival at SS, against sign-off's 55.5 ps for registers on port
+paths, because its delay cells sat behind a wire with 141 ps of routed slew. Before the fix, the Vt stage therefore
+measures every register on a port path against the mean at SS and FF (``VT_PORT_SKEW`` = 40 ps) and moves the clock
+cells that serve at most 40 registers on the path of a late or early one by one Vt a round
+(``flow/common/vt_port_skew.tcl``). On r10's filled database one round moved the leaf buffer and both delay cells of
+that group, and the worst port register came to +34.8 ps.
 
 Running the flow
 ----------------
