@@ -220,8 +220,11 @@ Runs
        the IDs (none for row 1 of the second pair), penalty factor 8. Then three row pairs at V = 128 in which every
        token of a row has the same negative sum and differs only by its column scale, and a factor of 0.5 lifts K
        history tokens, one per tile, above all others. The generator checks that the candidates are exactly the
-       history tokens, so a penalty bit that reaches the wrong tile, column or group changes them.
-     - R4: a stale or OR-ed SRAM word changes the penalized set or the activations. Penalty bit routing.
+       history tokens, so a penalty bit that reaches the wrong tile, column or group changes them. Two more such row
+       pairs use weights of -256 to -448 and activations of 64 and 72, so every sum lies between -2^22 and -2^21.
+       Row 0 lifts tiles 0 to 7 and row 1 tiles 8 to 15, then the other way round.
+     - R4: a stale or OR-ed SRAM word changes the penalized set or the activations. Penalty bit routing. In every
+       tile, the rounding of a candidate's sum whose leading one is at bit 39 of the accumulator.
      -
    * - ``scales``
      - Two row pairs at H = 128, V = 1,024. Column scales from 2^-11 to 2^0, a quarter of them negative, and about 300
@@ -322,7 +325,7 @@ To run it yourself, build it with Verilator and the SRAM model that writes plain
 Results
 -------
 
-The sign-off command ran all twelve runs on the RTL at K = 8 with Verilator 5.046, in 10.3 s of simulation together.
+The sign-off command ran all twelve runs on the RTL at K = 8 with Verilator 5.046, in 8.6 s of simulation together.
 The seconds below are each run's own simulation time.
 
 .. list-table::
@@ -335,19 +338,19 @@ The seconds below are each run's own simulation time.
      - Result
    * - ``workload``
      - 11,370
-     - 1.6
+     - 1.4
      - pass. ``group_cycles`` 129 at H = 256, ``latency_cycles`` 186
    * - ``back_to_back``
-     - 7,304
-     - 0.6
+     - 8,754
+     - 0.5
      - pass
    * - ``scales``
      - 9,635
-     - 1.0
+     - 0.7
      - pass
    * - ``one_tile``
      - 28,718
-     - 3.3
+     - 2.5
      - pass
    * - ``latency``
      - 1,910
@@ -359,15 +362,15 @@ The seconds below are each run's own simulation time.
      - pass
    * - ``malformed``
      - 2,111
-     - 0.2
+     - 0.1
      - pass
    * - ``reset_min``
      - 3,284
-     - 0.2
+     - 0.3
      - pass
    * - ``ties``
      - 8,008
-     - 1.2
+     - 1.1
      - pass
    * - ``stress``
      - 9,248
@@ -375,18 +378,18 @@ The seconds below are each run's own simulation time.
      - pass
    * - ``next_pair``
      - 7,675
-     - 0.7
+     - 0.5
      - pass
    * - ``same_seed``
      - 4,086
-     - 0.3
+     - 0.2
      - pass
 
 The throughput goal holds with ``group_cycles - hidden_size/2`` = 1, and the worst latency, 197 cycles in ``latency``,
 is within the limit of 360.
 
 In an earlier sign-off run the twelve runs covered 99.4% of the RTL's lines and 99.2% of its branches. The latest
-mutant run caught 29 of 30 mutants over all modules and 18 of 20 in control logic (bars 85% and 70%). The survivors are:
+mutant run caught 30 of 30 mutants over all modules and 18 of 20 in control logic (bars 85% and 70%). The survivors are:
 
 .. list-table::
    :header-rows: 1
@@ -394,9 +397,6 @@ mutant run caught 29 of 30 mutants over all modules and 18 of 20 in control logi
 
    * - Mutant
      - Why no run catches it
-   * - Leading-zero count of one byte position in the rounding of tile 11
-     - It needs a sum between 2^21 and 2^22 in magnitude in tile 11 among the candidates that decide the token, and
-       no run has one there.
    * - Reset term of the stage-one clock gate in the multiplier of the post unit of tile 13, inverted
      - From the RTL, no output can change (not proved by a tool). The gate then opens in every cycle outside reset, so the stage-one registers also load
        when their operand is not valid. They hold data only, and the next stage takes them only in the cycle after a

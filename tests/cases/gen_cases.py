@@ -13,7 +13,7 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parents[2]
 sys.path.insert(0, str(ROOT))
 
-from model.fp import fp32_mul  # noqa: E402
+from model.fp import e4m3_product, fp32_mul  # noqa: E402
 from model.sampler import sample_row  # noqa: E402
 from model.smp_model import SmpModel  # noqa: E402
 
@@ -458,6 +458,20 @@ def tile_of(token):
     return (token % 64) // 4
 
 
+def group_sums(mix, acts):
+    """Sums of the first group of a row pair, in units of 2^-18, by row and column."""
+    beats = mix.beats()
+    next(beats)
+    sums = [[0] * 64 for _ in range(2)]
+    for b in range(mix.hidden // 2):
+        data = next(beats).to_bytes(128, "little")
+        for r in range(2):
+            for j in range(64):
+                sums[r][j] += (e4m3_product(data[2 * j], acts[r][2 * b])
+                               + e4m3_product(data[2 * j + 1], acts[r][2 * b + 1]))
+    return sums
+
+
 # Runs
 
 def run_workload():
@@ -488,16 +502,43 @@ def run_back_to_back():
     # bit sent to the wrong tile, column or group swaps one of them for another token.
     routing = dict(repeat=1, column_mask=0, own_scales=1, w_neg=255, s_exp_lo=127, s_exp_span=1)
     lift = dict(factor=fp32(0.5), reciprocal=fp32(2.0))
-    for tiles in ((range(0, 8), range(8, 16)), (range(8, 16), range(0, 8)), (range(16), range(16))):
+
+    def lifted_tokens(tiles):
         histories = []
         for r in range(2):
             chosen = case.rng.sample(list(tiles[r]), K)
             histories.append([64 * case.rng.randrange(2) + 4 * tile + case.rng.randrange(4) for tile in chosen])
-        case.pair(case.mix(hidden, 128, **routing), full_rows(case, **lift), fresh_acts(case, hidden, negative=0.0),
-                  histories)
+        return histories
+
+    def check_lifted(histories):
         for r in range(2):
             assert sorted(case.candidates(r)) == sorted(histories[r]), r
+
+    for tiles in ((range(0, 8), range(8, 16)), (range(8, 16), range(0, 8)), (range(16), range(16))):
+        histories = lifted_tokens(tiles)
+        case.pair(case.mix(hidden, 128, **routing), full_rows(case, **lift), fresh_acts(case, hidden, negative=0.0),
+                  histories)
+        check_lifted(histories)
     case.notes.append("penalty routing: the candidates are exactly the history tokens")
+
+    # Weights of -256 to -448 and activations of 64 and 72 put every sum between -2^22 and -2^21, so each tile
+    # rounds a sum with its leading one at bit 39 of the accumulator for a candidate of one row. A rare positive
+    # weight can pull a sum below that range, so such a weight stream is drawn again.
+    reached = []
+    for tiles in ((range(0, 8), range(8, 16)), (range(8, 16), range(0, 8))):
+        acts = [[case.rng.choice((0x68, 0x69)) for _ in range(hidden)] for _ in range(2)]
+        for _ in range(20):
+            mix = case.mix(hidden, 128, w_exp_lo=15, w_exp_span=1, **routing)
+            sums = group_sums(mix, acts)
+            if all(2 ** 39 <= -value < 2 ** 40 for row in sums for value in row):
+                break
+        else:
+            sys.exit("back_to_back: no weight stream with every sum between -2^22 and -2^21")
+        reached += [value for row in sums for value in row]
+        histories = lifted_tokens(tiles)
+        case.pair(mix, full_rows(case, **lift), acts, histories)
+        check_lifted(histories)
+    case.notes.append(f"wide sums: {min(reached)} to {max(reached)} units of 2^-18")
     case.finish()
 
 
