@@ -40,12 +40,6 @@ proc mend_hold {margin rounds estimate} {
     if {![llength $pins]} {
       break
     }
-    # Insert on placement estimates. On the global routes every insertion
-    # routes the dirty nets again (run r12: 1,867 buffers in 70 minutes), and
-    # the estimate after the round routes them all at once.
-    if {$estimate eq "-global_routing"} {
-      estimate_parasitics -placement
-    }
     foreach pin $pins {
       set name mendhold_[incr added]
       set location [[sta::sta_to_db_inst [get_cells -of_objects [get_pins $pin]]] getLocation]
