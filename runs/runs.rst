@@ -173,3 +173,26 @@ Overflow and DRC are blank where the run stopped before global or detailed routi
      -
      -
      - r11_tile_clock_pins
+   * - r12
+     - 33a91f6
+     - both
+     - ``make signoff`` with the fixes for r10's misses: tile SIGNOFF PASS; top clock tree; global route stopped in the
+       hold mend (70 minutes for one round), and a faster mend (b2d92a2, reverted) crashed the router
+     - -21.6
+     -
+     - +6.8
+     -
+     -
+     -
+     - r12_clean_start
+   * - r13
+     - 476e4d0
+     - ``smp_top``
+     - port-skew Vt step on r10's filled database, ``signoff --only clocks,slack,electrical``: port skew 34.8 ps
+     - +4.5
+     - 0
+     - +7.6
+     - 0
+     -
+     -
+     - r12_clean_start
