@@ -21,15 +21,26 @@ proc grt_status {label} {
     [sta::max_slew_violation_count]]
 }
 
-# Repair hold, by the mend alone where the level asks for it, since the
-# repair's iterations are slow on the global routes and it can stall there
+# Repair hold, then mend what the repair leaves where the level asks for it.
+# Each mend buffer on the global routes reroutes its nets at once: in run
+# r12 the mend alone took 70 minutes for 1,867 endpoints, so it only takes
+# the last few here, in two rounds.
 proc grt_hold {} {
+  repair_timing_helper -hold
   if {[env_var_exists_and_non_empty MEND_HOLD_CELL]} {
     source $::env(FLOW_COMMON)/mend_hold.tcl
-    mend_hold $::env(HOLD_SLACK_MARGIN) 10 -global_routing
-  } else {
-    repair_timing_helper -hold
+    mend_hold $::env(HOLD_SLACK_MARGIN) 2 -global_routing
   }
+}
+
+# Read the SDC again on the current estimate, so that the port budgets count
+# from the mean clock arrival of the global routes. The SDC written after the
+# tree keeps the budgets of the tree's estimate, and in run r12 the global
+# routes put the mean register arrival 153 ps later at SS.
+proc grt_read_sdc {} {
+  set ::clock_tree_built 1
+  read_sdc $::env(SMP_SDC_FILE)
+  set_propagated_clock [all_clocks]
 }
 
 # Repair hold from the inputs with more margin where the level asks for it.
@@ -47,8 +58,7 @@ proc grt_repair_hold {} {
   set outside [at_mean_arrival [get_name [lindex [all_clocks] 0]]]
   set_input_delay {*}$outside -min [expr {-$::env(GRT_REPAIR_INPUT_HOLD_MARGIN)}] [all_inputs -no_clocks]
   grt_hold
-  read_sdc $::env(SMP_SDC_FILE)
-  set_propagated_clock [all_clocks]
+  grt_read_sdc
 }
 
 # Repair slew with a margin where the level asks for it, since the detailed
@@ -75,6 +85,7 @@ proc grt_repair_design {} {
 }
 
 estimate_parasitics -global_routing
+grt_read_sdc
 grt_status before
 for {set round 1} {$round <= 3} {incr round} {
   grt_repair_design
@@ -82,6 +93,7 @@ for {set round 1} {$round <= 3} {incr round} {
   repair_timing_helper -setup
   grt_repair_hold
   grt_incremental
+  grt_read_sdc
   grt_status "round $round"
   if {[sta::max_slew_violation_count] == 0} {
     break

@@ -185,29 +185,32 @@ proc nearest_channel {channels x} {
   return $nearest
 }
 
-# Run the trunk from the west pin along the middle line to the spine's middle,
-# which lies in the channel of the third SRAM pair. Across the SRAM block, a
-# repeater in the pair channel nearest the span's middle keeps each span
-# under 110 um.
+# Run the trunk from the west pin along the middle line to the SRAM block's
+# west edge, then in the row band above the SRAMs to the spine's middle.
+# On the middle line across the SRAM block (run r12) the global route took
+# the root's net over the SRAMs on M6 and down the pair channels partly on
+# M3, 312 um of wire for 205 um between its pins. The stage from the root
+# to each span then took 171 and 117 ps at SS by the global-route estimate,
+# against 62 ps by the tree's estimate, and the two halves of the spine
+# arrived 54 ps apart. In the band the wires run straight, as the quarters'
+# did there (99 ps by the tree's estimate, 102 to 106 routed).
 set net $clock_net
 set trunk 0
 foreach x [list 10.0 116.0 [expr {$sram_west - 4.0}]] {
   set net [tree_buffer clktree_trunk_[incr trunk] $x $middle_y $net]
 }
-set x [nearest_channel $channels [expr {($sram_west - 4.0 + $center_x) / 2}]]
-set net [tree_buffer clktree_trunk_[incr trunk] $x $middle_y $net]
-set root [tree_buffer clktree_root $center_x $middle_y $net]
+set net [tree_buffer clktree_trunk_[incr trunk] [expr {($sram_west - 4.0 + $center_x) / 2}] $upper_y $net]
+set root [tree_buffer clktree_root $center_x $upper_y $net]
 
-# Branch in balanced pairs: halves on the middle line, each behind a repeater
-# in a pair channel at the same distance from the root, quarters in the upper
-# band, then each column's node on the middle line, in a pair channel where
-# the column lies over the SRAMs
+# Branch in balanced pairs: a repeater in the band 1.5 column pitches to
+# each side of the root, halves on the middle line, quarters in the band,
+# then each column's node on the middle line, in a pair channel where the
+# column lies over the SRAMs
 set column_nodes {}
-set span [expr {$center_x - [nearest_channel $channels [expr {$center_x - $pitch}]]}]
 foreach half {0 1} {
   set half_x [expr {$center_x + ($half ? 2 : -2) * $pitch}]
-  set span_x [expr {$center_x + ($half ? 1 : -1) * $span}]
-  set span_net [tree_buffer clktree_span_$half $span_x $middle_y $root]
+  set span_x [expr {$center_x + ($half ? 1.5 : -1.5) * $pitch}]
+  set span_net [tree_buffer clktree_span_$half $span_x $upper_y $root]
   set half_net [tree_buffer clktree_half_$half $half_x $middle_y $span_net]
   foreach side {0 1} {
     set quarter_x [expr {$half_x + ($side ? 1 : -1) * $pitch}]
