@@ -379,11 +379,17 @@ Clock tree
 ----------
 
 The top's tree is built in three parts. ``flow/smp_top/pre_cts.tcl`` places the spine's part by hand: a trunk of
-four buffers from the west pin along the spine's middle line to the spine's middle, which is the channel of the third
-SRAM pair, then balanced pairs of branches, halves on the middle line and quarters in the row band above the SRAMs, to
-one node per tile column. Where a span crosses the SRAM block, a repeater stands in the pair channel nearest its
-middle (the last trunk buffer, and one ahead of each half at the same distance from the root), so that no span of the
-trunk is longer than about 110 um. A column over the SRAM block has its node in the nearest pair channel. Each node
+three buffers from the west pin along the spine's middle line to the SRAM block's west edge, a fourth buffer and the
+root in the row band above the SRAMs, then balanced pairs of branches to one node per tile column: a repeater in the
+band 1.5 column pitches to each side of the root, halves on the middle line west and east of the SRAM block, and
+quarters in the band. Until run r12 the last trunk buffer, the root and the repeaters stood in pair channels on the
+middle line. The global route took the root's net over the SRAMs on M6 and down the channels partly on M3, 312 um of
+wire for 205 um between its pins, and the stage from the root to each repeater took 171 and 117 ps at SS by the
+global-route estimate against 62 ps by the tree's estimate, so that the spine's halves arrived 54 ps apart once routed.
+The band's wires run straight: there the quarters' stages took 99 ps by the tree's estimate and 102 to 106 ps by the
+global route's. With the trunk in the band, on r12's placement (run r14), the global route's estimate put the mean
+register arrival 22 ps after the tree's estimate at SS (r12: 153 ps) and every column node within 15 ps of it, and
+hold at global route started at -13.9 ps (r12: -62.7 ps). A column over the SRAM block has its node in the nearest pair channel. Each node
 drives the clock pins of the column's two tiles and a delay root for the column's own sinks, which lie nearest that
 column. Below the delay root one buffer feeds the column's registers and latches and another its clock gates.
 
@@ -431,7 +437,12 @@ them once more. In run r07 that left SRAM write data nets, each shared by three 
 676 ps of slew by their global-route estimate and 543 ps once routed, against the SDC's 320 ps. The top therefore runs
 ``flow/common/grt_repair.tcl`` at the end of global routing: it estimates the wires again from the final global
 routes and repeats the repair of slew, setup and hold with an incremental global route after each, until no slew is
-over, for at most three rounds. On the routes of run r07 the second round left no slew over.
+over, for at most three rounds. On the routes of run r07 the second round left no slew over. It reads the SDC again on
+the global routes' estimate first and after each round, since the SDC written after the tree keeps the port budgets
+of the tree's estimate, and in run r12 the global routes put the mean register arrival 153 ps later at SS. Hold goes to
+the flow's repair first. The mend of ``flow/common/mend_hold.tcl`` then takes what is left, in at most two rounds,
+because each of its buffers reroutes its nets at once on the global routes: in run r12, with the mend alone, its first
+round took 70 minutes for 1,867 endpoints.
 
 Two margins in that step cover what the detailed route changes. The detailed route made some long nets slower than
 their global-route estimate: in run r08 a 156 um net from a port buffer went from 275 ps to 344 ps. The repair
