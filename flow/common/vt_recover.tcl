@@ -24,6 +24,20 @@ foreach corner $::env(CORNERS) {
   read_spef -corner $corner $spef
 }
 
+# Read the SDC again on the routed parasitics where the level asks for it
+# (VT_READ_SDC), since its port budgets count from the mean clock arrival and
+# the SDC of the filled database keeps the global routes' budgets. In run r14
+# this session read the top's setup as +15.2 ps and sign-off as -4.7 ps, on
+# input paths whose budgets sign-off counted from the routed mean.
+proc vt_read_sdc {} {
+  if {[info exists ::env(VT_READ_SDC)] && $::env(VT_READ_SDC)} {
+    set ::clock_tree_built 1
+    read_sdc $::env(SMP_SDC_FILE)
+    set_propagated_clock [all_clocks]
+  }
+}
+vt_read_sdc
+
 proc vt_count {} {
   set count {SL 0 L 0 R 0}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -267,6 +281,64 @@ if {[info exists ::env(VT_PORT_SKEW)] && $::env(VT_PORT_SKEW) ne ""} {
   vt_port_skew $spef $::env(VT_PORT_SKEW) $::env(VT_PORT_SKEW_GROUP)
 }
 
+# The port-skew moves shift the mean clock arrival a little
+vt_read_sdc
+
+# A hold miss whose data path has no cell left to slow (every cell RVT, or a
+# bare scan hop from one register to the next) gets its capture register's
+# clock earlier, where the level gives a group size (VT_HOLD_CLOCK_GROUP):
+# the first clock cell on that register's clock path that serves at most
+# that many registers, that lies on no clock path of the launching register,
+# and that has a faster Vt goes one Vt faster. In run r14 the routed top's
+# only hold miss (-1.9 ps at FF) was such a hop, from
+# u_req_parse/act_write_data[44] QN straight to u_sampler/tag_q[6] SI.
+proc vt_hold_clock_cells {group} {
+  set cells {}
+  foreach path_end [find_timing_paths -path_delay min -group_path_count 50 -endpoint_path_count 1 -slack_max 0] {
+    set end_inst [sta::sta_to_db_inst [get_cells -of_objects [$path_end pin]]]
+    if {[[$end_inst getMaster] isBlock] || [$end_inst findITerm CLK] eq "NULL"} {
+      continue
+    }
+    set start_inst ""
+    set movable 0
+    foreach point [get_property $path_end points] {
+      set inst [sta::sta_to_db_inst [get_cells -of_objects [get_property $point pin]]]
+      if {$start_inst eq "" && [[$inst getMaster] isSequential]} {
+        set start_inst $inst
+      } elseif {$inst ne $end_inst && [regexp {_ASAP7_75t_(SL|L)$} [[$inst getMaster] getName]]} {
+        set movable 1
+      }
+    }
+    if {$movable} {
+      continue
+    }
+    set launch {}
+    if {$start_inst ne "" && [$start_inst findITerm CLK] ne "NULL"} {
+      foreach cell [vt_clock_path_cells $start_inst 1000000] {
+        dict set launch [$cell getName] 1
+      }
+    }
+    foreach cell [vt_clock_path_cells $end_inst $group] {
+      if {[dict exists $launch [$cell getName]]} {
+        break
+      }
+      if {[regexp {_ASAP7_75t_(L|R)$} [[$cell getMaster] getName]]} {
+        dict set cells [$cell getName] [list $cell [get_full_name [$path_end pin]] [expr {1e12 * [$path_end slack]}]]
+        break
+      }
+    }
+  }
+  return [dict values $cells]
+}
+if {[info exists ::env(VT_HOLD_CLOCK_GROUP)] && $::env(VT_HOLD_CLOCK_GROUP) ne ""} {
+  if {[info procs vt_clock_path_cells] eq ""} {
+    source $::env(FLOW_COMMON)/vt_port_skew.tcl
+  }
+  if {![info exists ::vt_sink_counts]} {
+    set ::vt_sink_counts {}
+  }
+}
+
 # Setup paths count as failing under VT_FIX_SETUP_MARGIN (ps), since
 # sign-off counts the port budgets from the routed clock's mean arrival
 set fix_margin [expr {[info exists ::env(VT_FIX_SETUP_MARGIN)] ? $::env(VT_FIX_SETUP_MARGIN) : 0}]
@@ -283,6 +355,17 @@ if {[info exists ::env(VT_FIX)] && $::env(VT_FIX)} {
         lappend ::vt_held $inst
       }
     }
+    set clock_faster 0
+    if {[info exists ::env(VT_HOLD_CLOCK_GROUP)] && $::env(VT_HOLD_CLOCK_GROUP) ne ""} {
+      foreach entry [vt_hold_clock_cells $::env(VT_HOLD_CLOCK_GROUP)] {
+        lassign $entry cell pin slack
+        if {[vt_clock_step $cell faster]} {
+          incr clock_faster
+          puts [format "Vt fix: clock cell %s faster, to %s, for %s at %.1f ps of hold" [$cell getName] \
+            [[$cell getMaster] getName] $pin $slack]
+        }
+      }
+    }
     vt_reload $spef
     # Take back a slower cell whose setup slack fell under the margin
     set back 0
@@ -296,10 +379,10 @@ if {[info exists ::env(VT_FIX)] && $::env(VT_FIX)} {
     if {$back} {
       vt_reload $spef
     }
-    puts [format "Vt fix round %d: %d cells faster, %d slower, %d taken back, setup WNS %.1f ps, hold WNS %.1f ps, %d slew violations" \
-      $round $faster $slower $back [expr {1e12 * [sta::worst_slack_cmd max]}] [expr {1e12 * [sta::worst_slack_cmd min]}] \
+    puts [format "Vt fix round %d: %d cells faster, %d slower, %d clock cells faster, %d taken back, setup WNS %.1f ps, hold WNS %.1f ps, %d slew violations" \
+      $round $faster $slower $clock_faster $back [expr {1e12 * [sta::worst_slack_cmd max]}] [expr {1e12 * [sta::worst_slack_cmd min]}] \
       [sta::max_slew_violation_count]]
-    if {!$faster && !$slower} {
+    if {!$faster && !$slower && !$clock_faster} {
       break
     }
   }

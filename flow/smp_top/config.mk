@@ -112,6 +112,15 @@ export VT_FIX_SETUP_MARGIN = 10
 # most 40 registers (run r10: u_wgt_in/act_load at 79.7 ps after routing)
 export VT_PORT_SKEW = 40
 export VT_PORT_SKEW_GROUP = 40
+# Read the SDC again on the routed parasitics, so that the port budgets count
+# from the routed mean arrival as in sign-off (run r14: +15.2 ps here, -4.7 ps
+# in sign-off on input paths). The tile's flow and sign-off agreed within
+# 0.5 ps (run r12: +16.5 and +16.0 ps), so the tile keeps its flow.
+export VT_READ_SDC = 1
+# Mend a hold miss that no data cell can take by one Vt faster on a clock
+# cell of the capture register that serves at most 40 registers (run r14: a
+# bare scan hop at -1.9 ps at FF)
+export VT_HOLD_CLOCK_GROUP = 40
 
 # Final report
 export PRE_FINAL_REPORT_TCL = $(FLOW_LEVEL)/final_report.tcl
