@@ -476,6 +476,17 @@ cells that serve at most 40 registers on the path of a late or early one by one 
 (``flow/common/vt_port_skew.tcl``). On r10's filled database one round moved the leaf buffer and both delay cells of
 that group, and the worst port register came to +34.8 ps.
 
+The Vt stage reads the SDC again once the routed parasitics are in (``VT_READ_SDC``). The filled database's SDC keeps
+the port budgets of the global routes' mean arrival, and on run r14's routed top the stage read setup as +15.2 ps
+where sign-off, which counts the budgets from the routed mean, read -4.7 ps on eleven input paths; read again, the
+stage sees what sign-off sees, and on the same database (trial r14b) it left +10.7 ps and sign-off +12.0 ps. A hold
+miss whose data path has no cell left to slow gets its capture register's clock earlier instead
+(``VT_HOLD_CLOCK_GROUP`` = 40): the first clock cell on that register's path that serves at most 40 registers, lies
+on no clock path of the launching register, and has a faster Vt goes one Vt faster. Run r14's only hold miss, -1.9 ps
+at FF, was such a hop, from ``u_req_parse/act_write_data[44]`` QN straight to ``u_sampler/tag_q[6]`` SI with the
+launching flop RVT already; the leaf buffer of the sampler's parameter registers went from LVT to SLVT, and sign-off
+read +0.5 ps there.
+
 Running the flow
 ----------------
 

@@ -196,3 +196,28 @@ Overflow and DRC are blank where the run stopped before global or detailed routi
      -
      -
      - r12_clean_start
+   * - r14
+     - 78860ea
+     - ``smp_top``
+     - r12's build tree from the top's tree on, with the trunk in the row band: routed, 0 overflow, 0 DRC; ``signoff``
+       FAIL on setup (11 input paths), one hold hop and the two stale pending rows; clock slew 26.4 ps, data slew
+       312.9 ps, port skew 37.8 ps
+     - -4.7
+     - -24.3
+     - -1.9
+     - 0
+     - 0
+     - 135,533
+     - r14_trunk_band
+   * - r14b
+     - c532356
+     - ``smp_top``
+     - r14's filled database, Vt stage with the SDC read on the routed parasitics and the hold clock step; full
+       ``signoff``
+     - +12.0
+     - 0
+     - +0.5
+     - 0
+     - 0
+     - 135,533
+     - r14_trunk_band
