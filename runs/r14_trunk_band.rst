@@ -152,3 +152,74 @@ Own checks of r14: the reset simulation, scan shift (tile 8 chains, top 8 chains
 
 The flat setup misses are the same input paths; their budgets count there from a reference register at 934.2 ps,
 5.3 ps after sign-off's reference at 928.9 ps.
+
+Trial r14b: the Vt stage of c532356 on r14's filled database
+------------------------------------------------------------
+
+r14's build tree was copied to a tree of its own, with the clone at c532356 and then fc6ceb1 (which empties
+``signoff/pending``), its ``vt_moves.tcl`` removed, and ``make top-final`` run: the Vt stage, the final report and the
+GDS. The stage read the SDC again on its extracted parasitics:
+
+.. code-block:: text
+
+   Vt recovery before: SLVT 13.4%, LVT 18.1%, RVT 68.5% of 51837 cells, setup WNS -28.1 ps, hold WNS -1.9 ps
+   Vt fix: clock cell clkbuf_leaf_1_u_sampler\/parameter_clk faster, to BUFx12_ASAP7_75t_SL, for u_sampler/tag_q[6]$_DFF_P_/SI at -1.9 ps of hold
+   Vt fix round 1: 79 cells faster, 0 slower, 1 clock cells faster, 0 taken back, setup WNS 10.7 ps, hold WNS 0.5 ps, 0 slew violations
+   Vt recovery after: SLVT 0.9%, LVT 9.8%, RVT 89.3% of 51837 cells, setup WNS 10.7 ps, hold WNS 0.5 ps
+
+``signoff run signoff/smp_top.toml --record -j 10``, 44 minutes:
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed, 118 s
+   PASS  slack        36 of 36 items passed, 121 s
+   PASS  clocks       10 of 10 items passed, 633 s
+   PASS  drc          3 of 3 items passed, 2593 s
+   FAIL  levels       0 of 1 items passed, 0 s
+           fail smp_tile: no run of its own has judged this GDS; see 'signoff help levels'
+   figures: ... power_mw=63.746 period_ns=1.111 setup_slack_ns=0.012026 hold_slack_ns=0.000543 timed_endpoints=35104 ...
+   SIGNOFF FAIL smp_top (not signed off): 28 passed; failed: levels; not applicable: frozen, antenna, rebuilt, faults, record
+
+The copied tree lacked the tile's own sign-off record (``build/signoff/smp_tile``), which r12 had written in its own
+tree. ``levels`` therefore found no tile run, and ``power`` counted each tile only by its Liberty (63.7 mW against
+r14's 178.5 mW with the tiles' own power), so the power figure of this run is not the design's. The record was copied in
+while the run went on, and a second run, ``--only power,ir,levels`` with its own output folder, followed it:
+
+.. code-block:: text
+
+   PASS  power        3 of 3 items passed, 134 s
+           note: each smp_tile counts with the 7.175 mW of its own run
+   PASS  ir           2 of 2 items passed, 697 s
+   PASS  levels       1 of 1 items passed, 0 s
+   figures: power_mw=178.55
+   SIGNOFF PARTIAL smp_top (not signed off): 3 passed; not run: lock, design, bench, ...
+
+IR drop there: VDD 0.627%, VSS 1.029%, as in r14. Together the two runs passed every check of the top on one database,
+but in two runs and in a tree that no single ``make signoff`` built, so this is no sign-off.
+
+Setup is +12.0 ps at SS (first endpoint ``tok_ready`` to ``u_tok_out/tok_valid``) and hold +0.5 ps at FF (the scan hop
+above), in both modes. Clock slew, port skew, data slew, IR drop, DRC, LVS, equivalence and the rest are as in r14.
+The figures were recorded into the clone's ``runs/signoff.csv`` but not committed, since the project's copy holds the
+figures of a ``make signoff`` (run r10).
+
+``make handoff`` ran in the same tree while the sign-off ran. Its ``finish`` target streamed the GDS again from the
+same DEF, to a file of the same size (144,132,402 bytes), and copied it over ``6_final.gds`` at 23:04:23, while the DRC
+was cutting its windows (the first written at 23:04:18). Whether a check read the file during that copy was not
+traced; the LVS, DRC and routing results of r14, on r14's own GDS, are the same.
+
+Own checks of r14b (``make -k signoff-own``, exit 0): reset simulation, scan shift (tile 8 chains; top 8 chains over
+70,645 flops), ``check_placed.py`` (28 of 28, 54 of 54), Vt mix (top 0.90% SLVT, 89.30% RVT, 1.3082 mW at TT) and flat
+timing pass:
+
+.. code-block:: text
+
+   PASS func slow   setup     +6.3 ps TNS       0.0 (0 failing), hold    +23.8 ps TNS       0.0 (0 failing)
+   PASS func fast   setup   +208.9 ps TNS       0.0 (0 failing), hold     +0.5 ps TNS       0.0 (0 failing)
+   PASS shift slow  setup  +4364.0 ps TNS       0.0 (0 failing), hold    +23.8 ps TNS       0.0 (0 failing)
+   PASS shift fast  setup  +4602.3 ps TNS       0.0 (0 failing), hold     +4.7 ps TNS       0.0 (0 failing)
+
+Not run
+-------
+
+A ``make signoff`` from a clean checkout at c532356 or later, which alone would sign the design off; the hold buffer
+ECO on the routed database, which the thin +0.5 ps would call for if a later run reads less.

@@ -213,7 +213,8 @@ Overflow and DRC are blank where the run stopped before global or detailed routi
      - c532356
      - ``smp_top``
      - r14's filled database, Vt stage with the SDC read on the routed parasitics and the hold clock step; full
-       ``signoff``
+       ``signoff``: 28 checks pass, ``levels`` fails for want of the tile's record in the copied tree, and passes with
+       ``power`` and ``ir`` in a second run; own checks pass, flat timing +6.3 ps setup and +0.5 ps hold
      - +12.0
      - 0
      - +0.5

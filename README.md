@@ -9,27 +9,22 @@ of one hardened tile (`smp_tile`) around a top level (`smp_top`) with ten SRAMs,
 
 The routed tile is in `runs/smp_tile_layout.png`, the placed top in `runs/smp_top_placed.png`.
 
-The design is **not signed off**. `make signoff` ran through from a clean checkout for the first time in run r10
-(commit 6d00fe5): both levels from synthesis to GDS, `signoff` at each level, then the project's own checks. It gives
-SIGNOFF PASS for `smp_tile`. For `smp_top` it gives SIGNOFF FAIL: setup and hold pass in every mode and corner, as do
-`rtl`, `equiv`, LVS, routing, IR and gate simulation, but one data pin is over the slew limit (385.4 ps against 320),
-one port register lies 79.7 ps from the mean clock arrival (limit 55.5), and nine clock pins are over 60 ps at TT (r09:
-176). DRC passes on the windows that the tool drew. Of the own checks, the flat timing of the whole hierarchy misses
-setup at SS by 10.6 ps on 44 input paths, and the reset simulation, scan shift, `check_placed.py` and Vt mix pass. The
-clock-slew and data-slew misses stand in `signoff/pending`; the port-skew miss left it after trial r13 below. The run took 285 minutes at 8 threads.
+The design is **not signed off**: no single `make signoff` from a clean checkout has yet given SIGNOFF PASS at both
+levels with every own check passing. The last such run, r10 (commit 6d00fe5), gave SIGNOFF PASS for `smp_tile` and
+SIGNOFF FAIL for `smp_top` (clock slew, port skew, one data slew), and its flat timing failed. Run r12 started one
+again and stopped at the top's global route.
 
-Run r11 (commit 49ec2fa) gives each tile clock pin a buffer of its own, which brings the flat mean clock arrival to within
-1.9 ps of the top's own (13.7 ps without them in the same trial), and replaces the stalling hold repair on the global routes by a hold mend. It
-was judged at global route only: setup +0.6 ps, hold +15.0 ps, 0 overflow, in 45 minutes against 92 in run r10. The
-next `make signoff` carries it.
-
-Run r12 started `make signoff` again with fixes for all three of r10's `signoff` misses (commits a348e19 and 476e4d0,
-traced in `runs/r12_clean_start.rst`). The tile again gives SIGNOFF PASS, now with the lock check too. The top did not
-get past global routing: the hold mend needed 70 minutes for its first round, and a faster variant crashed the global
-router and was reverted. The top was not routed, so the design stays where run r10 left it. Of the three fixes, the
-port-skew step was measured on r10's database (trial r13): `signoff` then puts every port register within 34.8 ps of
-the mean (r10: 79.7 ps), with setup +4.5 ps and hold +7.6 ps. The lockup and longest-wire fixes act before routing and
-are unmeasured.
+Run r14 continued r12's build tree from the top's clock tree on at commit 78860ea, whose trunk runs in the row band
+above the SRAMs (`runs/r14_trunk_band.rst`): the top's global route then took 38 minutes with no overflow (r12 had
+not finished it), and the detailed route left no violation. `signoff` passed clock slew (26.4 ps at TT, r10: 76.9),
+data slew (312.9 ps, r10: 385.4) and port skew (37.8 ps, r10: 79.7), and failed on setup (-4.7 ps on 11 input paths)
+and one hold hop (-1.9 ps at FF). Trial r14b ran the Vt stage of commit c532356 again on r14's filled database, in a
+copy of that tree, and then the top's full `signoff` and the own checks. Setup (+12.0 ps at SS) and hold (+0.5 ps at
+FF) then pass, and so do 28 checks; `levels` failed only because the tile's own sign-off record had not been copied
+into that tree, and a second run (`--only power,ir,levels`) with the record in place passed it, with 178.55 mW. Every
+own check passes there, flat timing included (+6.3 ps setup, +0.5 ps hold). The tile in that tree is r12's, with
+SIGNOFF PASS. This is no sign-off: a `make signoff` from a clean checkout at the current commit has not been run, and
+it is the step that would sign the design off.
 
 RTL freeze is declared. The die outline is 695.974 x 319.410 um (2.18:1, 222,301.1 um2), derived in `doc/plan.rst`.
 
@@ -51,27 +46,27 @@ RTL freeze is declared. The die outline is 695.974 x 319.410 um (2.18:1, 222,301
 | Tile utilization | 62% | 61.9% (outline from area) | closed | run r03 |
 | Tile channels | at most 12 um | 9.976 to 10.024 um | closed | run r03 |
 | Die outline | about 2.2:1 | 695.974 x 319.410 um (2.18:1) | closed | run r03 |
-| Static IR drop, top share | 1.6% per rail | VDD 0.521%, VSS 0.683% at the bumps, each tile at the power of its own run (estimate: the SRAM has a typical view only) | closed (top) | signoff ir, run r10 (commit 6d00fe5) |
+| Static IR drop, top share | 1.6% per rail | VDD 0.627%, VSS 1.029% at the bumps, each tile at the power of its own run (estimate: the SRAM has a typical view only) | closed (top) | signoff ir, run r14 (commit 78860ea) |
 | Tile setup and hold, routed, every mode and corner | no negative slack | setup +16.0 ps (SS) after Vt recovery, hold +10.0 ps (FF) | closed (tile) | `make signoff`, run r10 (commit 6d00fe5) |
 | Tile clock | slew at most 60 ps at TT, port registers within 55 ps | 28.3 ps, 16.5 ps | closed (tile) | signoff, run r02 |
 | Tile routing, DRC, LVS, equivalence, gate simulation, IR, mutants | signoff | SIGNOFF PASS, 26 checks | closed (tile) | `make signoff`, run r12 (commit 33a91f6) |
 | Tile static IR drop | 0.4% | 0.21% | closed (tile) | signoff, run r02 |
-| Top clock tree | groups balanced, hold repairable | groups within 21.5 ps at SS and 28.7 ps at FF, 347 delay cells, 656 leaf buffers moved to their registers and 47 added; setup -21.6 ps, hold +6.8 ps after 1,088 mend buffers | closed at CTS | run r12 (commit 33a91f6) |
-| Top routing and GDS | no overflow, no DRC marker | global route 0 overflow, detailed route 0 violations (22 iterations, 1,116,182 um); signoff routing, DRC (448 of 2,240 windows, drawn by the tool) and LVS (metal traced to the cells' pins) pass | closed | `make signoff`, run r10 (commit 6d00fe5) |
-| Top setup and hold, routed, every mode and corner | no negative slack | setup +5.3 ps at SS, hold +7.6 ps at FF, in both modes at every corner (after the Vt fix made 251 cells faster; -48.0 ps before) | closed | `make signoff`, run r10 (commit 6d00fe5) |
-| Top slew, capacitance, port buffers | signoff electrical | 1 pin over 320 ps: `u_wgt_in/g_west[7].column_data[4]/D` at 385.4 ps (r09: none); wires over 150 um are buffered at global route from commit a348e19, not yet routed | open (pending) | `make signoff`, run r10 (commit 6d00fe5); run r12 |
-| Top full signoff | SIGNOFF PASS | SIGNOFF FAIL with 27 checks passed; failed: clocks (slew, port skew) and electrical (one slew) | open (pending) | `make signoff`, run r10 (commit 6d00fe5) |
-| Top clock slew | at most 60 ps at TT | 9 of 6,869 pins over, worst 76.9 ps at a lockup latch (r09: 176, 168.7 ps); the leaf split counts the lockups from commit a348e19, not yet routed | open (pending) | `make signoff`, run r10 (commit 6d00fe5); run r12 |
-| Top port skew | port registers within 55.5 ps of the mean at every corner | r10: `u_wgt_in/act_load` at 79.7 ps; with the Vt step of commit 476e4d0 on r10's database, every port register within 34.8 ps | closed by trial, not yet in a full run | `signoff --only clocks,slack,electrical`, trial r13 |
+| Top clock tree | groups balanced, hold repairable | groups within 21.5 ps at SS and 28.7 ps at FF, 348 delay cells, 656 leaf buffers moved to their registers and 47 added; trunk in the row band, whose global-route estimate put the register mean 22 ps after the tree's (r12: 153 ps); setup -21.6 ps, hold +6.8 ps after 1,327 mend buffers | closed at CTS | run r14 (commit 78860ea) |
+| Top routing and GDS | no overflow, no DRC marker | global route 0 overflow in 38 minutes with its repair, detailed route 0 violations in 63 minutes; signoff routing, DRC (448 of 2,240 windows, drawn by the tool), LVS (metal traced to the cells' pins) and equivalence pass | closed | signoff, runs r14 (commit 78860ea) and r14b |
+| Top setup and hold, routed, every mode and corner | no negative slack | setup +12.0 ps at SS, hold +0.5 ps at FF (a scan hop), in both modes at every corner; r14 before the Vt stage's fix: -4.7 ps on 11 input paths and -1.9 ps | closed on trial r14b | signoff, trial r14b (commit c532356) on r14's database |
+| Top slew, capacitance, port buffers | signoff electrical | 0 pins over; worst slew 312.9 ps at SS (limit 320; r10: 385.4 ps), worst capacitance 12.3 fF | closed | signoff, runs r14 and r14b |
+| Top full signoff | SIGNOFF PASS | trial r14b: SIGNOFF FAIL with 28 checks passed and `levels` failed, since the tile's sign-off record was copied into the tree after the run began; `--only power,ir,levels` with the record in place passed all three (178.55 mW). Every check passed on one database, in two runs; not yet from one `make signoff` | open | trial r14b (commit c532356) |
+| Top clock slew | at most 60 ps at TT | 26.4 ps, 0 of 6,869 pins over (r10: 9 over, 76.9 ps) | closed | signoff, runs r14 and r14b |
+| Top port skew | port registers within 55.5 ps of the mean at every corner | 37.8 ps at SS (`u_wgt_in/act_load`), 34.3 ps at TT, 31.4 ps at FF (r10: 79.7 ps) | closed | signoff, runs r14 and r14b |
 | Top with the routed tile's views, setup at placement | at least -56 ps | +77.0 ps | closed | `make top-place TILE_VIEW_STAGE=final` |
 | Vt mix after recovery, tile | SLVT at most 25%, RVT at least 35% | 0.60% SLVT, 83.61% RVT, 0.0113 mW leakage at TT | closed (tile) | `make signoff`, run r10 (commit 6d00fe5) |
-| Vt mix after recovery, top | SLVT at most 25%, RVT at least 35% | 1.01% SLVT, 88.67% RVT (from 13.2% and 69.5%), 1.3092 mW leakage at TT | closed (top) | `make signoff`, run r10 (commit 6d00fe5) |
-| Scan shift through every chain | every chain | tile: 8 chains pass on the final netlist; top with the tiles' final netlists: 8 chains pass, 70,645 flops | closed | `make signoff`, run r10 (commit 6d00fe5) |
-| Top utilization, pins, supply layers, chains (`check_placed.py`) | the plan's | 54 of 54 items pass on the final top, 28 of 28 on the final tile | closed | `make signoff`, run r10 (commit 6d00fe5) |
-| Flat timing of the hierarchy | no negative slack | func SS setup -10.6 ps on 44 input paths (`wgt_data` into `u_wgt_in`), whose budgets count from a reference register inside a tile, since the tiles' registers ran later than the top's; func FF hold +7.6 ps; shift passes at SS and FF. Run r11's tile clock-pin buffers bring the flat mean arrival to within 1.9 ps of the top's (estimate at the tree, not routed) | open | `make signoff`, run r10 (commit 6d00fe5); run r11 |
-| Four-state reset simulation | no control output unknown | tile and top pass | closed | `make signoff`, run r10 (commit 6d00fe5) |
-| `make signoff` from a clean checkout | every level and own check passes | r10 ran through in 285 minutes: `smp_tile` SIGNOFF PASS, `smp_top` SIGNOFF FAIL (clocks, electrical), flat timing fails, other own checks pass; exit 1. r12 stopped at the top's global route | open | run r10 (commit 6d00fe5), `runs/signoff.csv` recorded from it; run r12 |
-| Hand-off views of both levels | GDS, LEF, Liberty, netlist, SPEF, SDC by make | written to `build/handoff/` from the build tree of run r09 by the commands of `make handoff` (the views one corner a session, with slew-indexed checks); not rebuilt from run r10 | closed on the build tree | run r09 |
+| Vt mix after recovery, top | SLVT at most 25%, RVT at least 35% | 0.90% SLVT, 89.30% RVT (from 13.4% and 68.5%), 1.3082 mW leakage at TT | closed (top) | own check, trial r14b |
+| Scan shift through every chain | every chain | tile: 8 chains pass on the final netlist; top with the tiles' final netlists: 8 chains pass, 70,645 flops | closed | own check, trial r14b |
+| Top utilization, pins, supply layers, chains (`check_placed.py`) | the plan's | 54 of 54 items pass on the final top, 28 of 28 on the final tile | closed | own check, trial r14b |
+| Flat timing of the hierarchy | no negative slack | func SS setup +6.3 ps, func FF hold +0.5 ps, shift +23.8 ps and +4.7 ps of hold; r14 before the Vt stage's fix: -10.0 ps on 31 input paths and -1.9 ps | closed on trial r14b | own check, trial r14b |
+| Four-state reset simulation | no control output unknown | tile and top pass | closed | own check, trial r14b |
+| `make signoff` from a clean checkout | every level and own check passes | r10 ran through in 285 minutes: `smp_tile` SIGNOFF PASS, `smp_top` SIGNOFF FAIL (clocks, electrical), flat timing fails; exit 1. r12 stopped at the top's global route; r14 and r14b continued its tree. Not run at the current commit | open | run r10 (commit 6d00fe5), `runs/signoff.csv` recorded from it; runs r12, r14, r14b |
+| Hand-off views of both levels | GDS, LEF, Liberty, netlist, SPEF, SDC by make | written to `build/handoff/` by `make handoff` from the tree of trial r14b (the views one corner a session, with slew-indexed checks) | closed on the build tree | trial r14b |
 
 Estimates that rest on the typical-only SRAM view or on the placed tile's views are marked as such in the run records.
 Coverage runs in CI from the freeze on.
@@ -82,13 +77,15 @@ Known weaknesses, besides the open rows above:
   adds 12 ps of setup margin at the tile clock pins, and the flat timing checks both, but sign-off's top timing reads
   the views as given.
 - The balance drove eight tile clock pins through `HB1xp67` delay cells, at about 118 ps of slew at SS. Commit 49ec2fa
-  gives each tile clock pin a buffer of its own, judged at global route only (run r11).
-- Hold repair stalls on single endpoints after the tree and on the global routes (run r10: 24 minutes in one repair).
-  Commit 49ec2fa adds a mend that puts one hold buffer ahead of each endpoint left under the margin. On the global
-  routes each of its insertions reroutes the dirty nets, about 2.2 s a buffer on the top of run r12, whose first round
-  took 70 minutes. Inserting on placement estimates crashed the router (run r12) and was reverted, so the top's global
-  route needs a faster hold step before the next full run. SRAM write-data pins with less than 40 ps of setup slack
-  get no mend buffer.
+  gives each tile clock pin a buffer of its own; in run r14 the flat reference arrival lay 5.3 ps after sign-off's.
+- Hold repair stalled on single endpoints after the tree (run r10: 24 minutes in one repair), and a mend puts one hold
+  buffer ahead of each endpoint left under the margin. On the global routes each mend insertion reroutes its nets
+  (about 2.2 s a buffer), so there the flow's repair goes first and the mend takes what is left in at most two rounds;
+  in run r14 the repair left nothing. Its hold repair at global route still took 20 of the step's 38 minutes.
+- The top's hold at FF is +0.5 ps in sign-off and in flat timing, on a scan hop with no cell between its registers,
+  which the Vt stage mended by one clock leaf buffer's Vt. The routed database has no hold buffer ECO.
+- The SRAM clock pins hang on leaf-buffer feed nets over up to 120 um of wire, and on the global routes they came 15 to
+  35 ps after the register mean at FF (0 to 12 ps by the tree's estimate), which the hold repair at global route pays for.
 - Three of the `rtl` check's 24,332 compare points (`u_sampler.u_multiplier.digits[21..23]`) rest on random cycles.
 - The top's mutants leave two control survivors (`smp_clock_gate`, `smp_serial_mul`) that change no output by reading
   of the RTL, which no tool has proved. The tile's score relies on the tile bench.
