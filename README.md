@@ -5,7 +5,7 @@ the whole vocabulary from a stream of FP8 weights, applies scales, repetition pe
 candidates and draws one token per row by Gumbel-max over the top-k and top-p set. It is built on ASAP7 as sixteen copies
 of one hardened tile (`smp_tile`) around a top level (`smp_top`) with ten SRAMs, for 1.111 ns (900 MHz) at the SS corner.
 
-![Routed top level: sixteen tiles around the spine with its ten SRAMs](runs/smp_top_layout.png)
+![Routed top level of trial r14b: sixteen tiles around the spine with its ten SRAMs](runs/smp_top_layout.png)
 
 The routed tile is in `runs/smp_tile_layout.png`, the placed top in `runs/smp_top_placed.png`.
 
