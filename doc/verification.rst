@@ -232,8 +232,11 @@ Runs
        sixteen row pairs at V = 64 in which all columns have the same weights and differ only by their scales. With
        1/T set for a best logit of 192, one FP32 ulp is about one unit of Q16, so an error of one ulp in a candidate's
        rounding changes its distance. The weight exponent steps from 15 to 0 as the scale exponent rises, which sweeps
-       the sums over bits 22 to 40 of the accumulator at one logit level.
-     - R1: the holding bank. Bit-exact rounding of every product.
+       the sums over bits 22 to 40 of the accumulator at one logit level. A last row pair at V = 64 has sums of -255
+       in row 0 and -511 in row 1 in every column, from a few chosen activations of at most 15 units of 2^-9. Tile 0
+       has 16 times larger negative scales, so its four columns are the candidates of both rows (top-k of 4).
+     - R1: the holding bank. Bit-exact rounding of every product. Rounding of a sum whose leading one is in the lowest
+       byte, and a negation that carries from bit 0 past bit 7.
      -
    * - ``one_tile``
      - Two row pairs at H = 128, V = 1,024. The column scales of two tiles are 64 times larger, and each row's history
@@ -345,7 +348,7 @@ The seconds below are each run's own simulation time.
      - 0.5
      - pass
    * - ``scales``
-     - 9,635
+     - 9,944
      - 0.7
      - pass
    * - ``one_tile``
@@ -604,10 +607,13 @@ flattened netlist of the tile's synthesis, from three random register states and
      - pass. 42 heads checked after four resets
 
 Together with the top-level bench, the tile's mutant draw catches 27 of 30 over all modules and 17 of 20 in control
-logic. This bench catches six faults that the top cannot show: a stuck partial-product bit and a stuck bit of the
-product sum in the multiplier (ties to even), a leading-zero count and a two's complement bit in the rounding of the sum,
-the write enable of parameter address 5, and a list that keeps its valid bits through a reset. No test at the tile's
-ports can catch the six that are left, for these reasons:
+logic. The top-level bench alone catches 26 of 30 and 17 of 20, and only that figure counts at a release. The tile bench
+catches four faults that the top cannot show: a stuck partial-product bit and a stuck bit of the product sum in the
+multiplier (ties to even), the write enable of parameter address 5, and a list that keeps its valid bits through a
+reset. The top cannot show the last one, because every START clears the lists with ``list_clear`` before the first
+insertion, and the merge reads them only after that. The small sums at the end of ``scales`` catch the leading-zero
+count and the two's complement bit in the rounding of the sum at the top as well. No test at the tile's ports can catch
+the six that are left, for these reasons:
 
 .. list-table::
    :header-rows: 1

@@ -472,6 +472,45 @@ def group_sums(mix, acts):
     return sums
 
 
+def exact_acts(case, mix, targets, positions=16):
+    """Activations that give each row r the sum targets[r] in units of 2^-18 in every column of the first group.
+
+    The mix must give every column the same weights. Only a few random positions get a non-zero activation, of at
+    most 15 units of 2^-9, and the rest are zero.
+    """
+    beats = mix.beats()
+    next(beats)
+    weights = []
+    for _ in range(mix.hidden // 2):
+        data = next(beats).to_bytes(128, "little")
+        weights += [data[0], data[1]]
+    codes = list(range(16))
+    acts = []
+    for target in targets:
+        chosen = case.rng.sample(range(mix.hidden), positions)
+
+        # Search the reachable sums position by position, keeping the code that first reached each one
+        reached = [{0: None}]
+        for position in chosen:
+            layer = {}
+            for total in reached[-1]:
+                for code in codes:
+                    value = total + e4m3_product(weights[position], code)
+                    if abs(value) <= 4 * abs(target) and value not in layer:
+                        layer[value] = (total, code)
+            reached.append(layer)
+        if target not in reached[-1]:
+            sys.exit(f"no activations give a sum of {target}")
+
+        # Walk back from the target
+        row = [0x00] * mix.hidden
+        total = target
+        for index in range(positions, 0, -1):
+            total, row[chosen[index - 1]] = reached[index][total]
+        acts.append(row)
+    return acts
+
+
 # Runs
 
 def run_workload():
@@ -565,6 +604,20 @@ def run_scales():
             case.pair(mix, full_rows(case, top_k=K), acts, level=192.0)
         else:
             case.pair(mix)
+
+    # Sums at the bottom of the accumulator, alike in every column. Both sums (-255 and -511) end in the byte 0x01 in
+    # two's complement, so the magnitude must invert bits 1 to 7 from bit 0 alone, and row 0's magnitude has its
+    # leading one at bit 7. Negative column scales make the logits positive, and tile 0's scales are 16 times larger,
+    # so its four columns are the candidates of both rows.
+    mix = case.mix(hidden, 64, column_mask=0, own_scales=1, w_exp_lo=1, w_exp_span=1, w_neg=255, s_exp_lo=127,
+                   s_exp_span=1, s_neg=255, boost_exp=4, boost_tiles=1)
+    acts = exact_acts(case, mix, (-255, -511))
+    sums = group_sums(mix, acts)
+    assert all(value == target for row, target in zip(sums, (-255, -511)) for value in row)
+    case.pair(mix, full_rows(case, top_k=4), acts, spread=2.0)
+    for r in range(2):
+        assert sorted(case.candidates(r)) == [0, 1, 2, 3], (r, case.candidates(r))
+    case.notes.append(f"small sums: row 0 candidates {case.candidates(0)}, row 1 {case.candidates(1)}")
     case.finish()
 
 
