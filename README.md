@@ -36,7 +36,7 @@ RTL freeze is declared. The die outline is 695.974 x 319.410 um (2.18:1, 222,301
 | Coverage, top | 90% lines and branches | 99.4% lines, 99.2% branches | closed | signoff, run r09 (commit cc389ad) |
 | Coverage, tile | 90% lines and branches | 98.6% lines, 97.8% branches | closed | `make coverage`, commit 192a7cf |
 | Mutants, top | 26 of 30, 14 of 20 control | 30 of 30, 18 of 20 (the two control survivors and their reasons in `doc/verification.rst`) | closed | `signoff run --only mutants` on the tests of commit 33a91f6 |
-| Mutants, tile | 26 of 30, 14 of 20 control | 27 of 30, 17 of 20 with the tile bench; 26 of 30 (86.7%) and 17 of 20 (85.0%) by the design bench alone, which binds at a release, since the last row pair of `scales` catches the leading-zero and two's complement faults of the sum's rounding | closed | `signoff run --only mutants` on the tests of commit COMMIT_MUT |
+| Mutants, tile | 26 of 30, 14 of 20 control | 27 of 30, 17 of 20 with the tile bench; 26 of 30 (86.7%) and 17 of 20 (85.0%) by the design bench alone, which binds at a release, since the last row pair of `scales` catches the leading-zero and two's complement faults of the sum's rounding | closed | `signoff run --only mutants` on the tests of commit 363ccda |
 | Throughput overhead (`group_cycles - H/2`) | at most 1 | 1 (129 cycles at H = 256) | closed | bench workload, commit cb02f79 |
 | Latency, last beat to second token | at most 360 cycles | 197 (worst run) | closed | bench, commit cb02f79 |
 | Tile cells (plan 28,000) | `LIST_DEPTH` 8 to 24, nearest 28,000 | 30,333 at K = 8 | set | runs r01, r03 |
