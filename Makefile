@@ -142,8 +142,12 @@ vt-final:
 	  VT_TOP_VIEWS=build/smp_tile/views
 
 # Hand-off views of both levels, from the routed databases
+# The top is built on the routed tile's views, as in make signoff: without
+# TILE_VIEW_STAGE=final, make would rebuild the placed tile's views and the top
 HANDOFF = build/handoff
-handoff: top-views
+handoff:
+	$(MAKE) --no-print-directory tile-views ORFS_NUM_CORES=8
+	$(MAKE) --no-print-directory top-views TILE_VIEW_STAGE=final ORFS_NUM_CORES=8
 	for level in smp_tile smp_top; do \
 	  mkdir -p $(HANDOFF)/$$level; \
 	  results=build/$$level/results/asap7/$$level/base; \
