@@ -143,10 +143,12 @@ vt-final:
 
 # Hand-off views of both levels, from the routed databases
 # The top is built on the routed tile's views, as in make signoff: without
-# TILE_VIEW_STAGE=final, make would rebuild the placed tile's views and the top
+# TILE_VIEW_STAGE=final, make would rebuild the placed tile's views and the top.
+# The tile's views are written only where they are missing, since the top's
+# synthesis reads them and a new copy would make the whole top again.
 HANDOFF = build/handoff
 handoff:
-	$(MAKE) --no-print-directory tile-views ORFS_NUM_CORES=8
+	test -f build/smp_tile/views/smp_tile_slow.lib || $(MAKE) --no-print-directory tile-views ORFS_NUM_CORES=8
 	$(MAKE) --no-print-directory top-views TILE_VIEW_STAGE=final ORFS_NUM_CORES=8
 	for level in smp_tile smp_top; do \
 	  mkdir -p $(HANDOFF)/$$level; \
