@@ -222,3 +222,15 @@ Overflow and DRC are blank where the run stopped before global or detailed routi
      - 0
      - 135,533
      - r14_trunk_band
+   * - r15
+     - 7e5b0dd
+     - both
+     - ``make signoff`` from a clean checkout, 243 minutes: ``smp_tile`` SIGNOFF PASS (26 checks), ``smp_top`` SIGNOFF
+       PASS (29 checks), every own check passes, exit 0; figures equal to r14b's
+     - +12.0
+     - 0
+     - +0.5
+     - 0
+     - 0
+     - 135,533
+     - r15_make_signoff

@@ -5,26 +5,19 @@ the whole vocabulary from a stream of FP8 weights, applies scales, repetition pe
 candidates and draws one token per row by Gumbel-max over the top-k and top-p set. It is built on ASAP7 as sixteen copies
 of one hardened tile (`smp_tile`) around a top level (`smp_top`) with ten SRAMs, for 1.111 ns (900 MHz) at the SS corner.
 
-![Routed top level of trial r14b: sixteen tiles around the spine with its ten SRAMs](runs/smp_top_layout.png)
+![Routed top level of run r15: sixteen tiles around the spine with its ten SRAMs](runs/smp_top_layout.png)
 
-The routed tile is in `runs/smp_tile_layout.png`, the placed top in `runs/smp_top_placed.png`.
+The routed tile of run r15 is in `runs/smp_tile_layout.png`, the placed top in `runs/smp_top_placed.png`.
 
-The design is **not signed off**: no single `make signoff` from a clean checkout has yet given SIGNOFF PASS at both
-levels with every own check passing. The last such run, r10 (commit 6d00fe5), gave SIGNOFF PASS for `smp_tile` and
-SIGNOFF FAIL for `smp_top` (clock slew, port skew, one data slew), and its flat timing failed. Run r12 started one
-again and stopped at the top's global route.
+The design is **signed off**. Run r15, `make signoff` from a clean clone of commit 7e5b0dd with an empty `build/`
+folder (`runs/r15_make_signoff.rst`), built both levels to GDS in 243 minutes at 8 threads and gave SIGNOFF PASS for
+`smp_tile` (26 checks) and for `smp_top` (29 checks), and every own check passed: flat timing of the whole hierarchy,
+scan shift through every chain of both levels, the four-state reset simulation, utilization, channels and pins, and the
+Vt mix. `runs/signoff.csv` was recorded by that run. Its figures equal those of trial r14b, which had continued r12's
+build tree: the tile's databases are byte-identical to run r12's, and the top's up to its clock tree to run r14's.
 
-Run r14 continued r12's build tree from the top's clock tree on at commit 78860ea, whose trunk runs in the row band
-above the SRAMs (`runs/r14_trunk_band.rst`): the top's global route then took 38 minutes with no overflow (r12 had
-not finished it), and the detailed route left no violation. `signoff` passed clock slew (26.4 ps at TT, r10: 76.9),
-data slew (312.9 ps, r10: 385.4) and port skew (37.8 ps, r10: 79.7), and failed on setup (-4.7 ps on 11 input paths)
-and one hold hop (-1.9 ps at FF). Trial r14b ran the Vt stage of commit c532356 again on r14's filled database, in a
-copy of that tree, and then the top's full `signoff` and the own checks. Setup (+12.0 ps at SS) and hold (+0.5 ps at
-FF) then pass, and so do 28 checks; `levels` failed only because the tile's own sign-off record had not been copied
-into that tree, and a second run (`--only power,ir,levels`) with the record in place passed it, with 178.55 mW. Every
-own check passes there, flat timing included (+6.3 ps setup, +0.5 ps hold). The tile in that tree is r12's, with
-SIGNOFF PASS. This is no sign-off: a `make signoff` from a clean checkout at the current commit has not been run, and
-it is the step that would sign the design off.
+The margins are thin in places: hold +0.5 ps at FF on one scan hop, data slew 312.9 ps against 320 ps, and DRC ran on
+the 448 windows of 2,240 that the tool draws. Power and IR drop rest on the SRAM's typical-only view and are estimates.
 
 RTL freeze is declared. The die outline is 695.974 x 319.410 um (2.18:1, 222,301.1 um2), derived in `doc/plan.rst`.
 
@@ -33,8 +26,8 @@ RTL freeze is declared. The die outline is 695.974 x 319.410 um (2.18:1, 222,301
 | Target | Limit | Measured | Status | Source |
 |---|---|---|---|---|
 | Testbench on RTL, both levels | every run passes | 12 of 12 runs pass, 7 s | closed | `make bench`, commit cb02f79 |
-| Coverage, top | 90% lines and branches | 99.4% lines, 99.2% branches | closed | signoff, run r09 (commit cc389ad) |
-| Coverage, tile | 90% lines and branches | 98.6% lines, 97.8% branches | closed | `make coverage`, commit 192a7cf |
+| Coverage, top | 90% lines and branches | 99.4% lines, 99.2% branches | closed | signoff, run r15 (commit 7e5b0dd) |
+| Coverage, tile | 90% lines and branches | 98.6% lines, 97.8% branches | closed | signoff, run r15 (commit 7e5b0dd) |
 | Mutants, top | 26 of 30, 14 of 20 control | 30 of 30, 18 of 20 (the two control survivors and their reasons in `doc/verification.rst`) | closed | `signoff run --only mutants` on the tests of commit 33a91f6 |
 | Mutants, tile | 26 of 30, 14 of 20 control | 27 of 30, 17 of 20 with the tile bench; 26 of 30 (86.7%) and 17 of 20 (85.0%) by the design bench alone, which binds at a release, since the last row pair of `scales` catches the leading-zero and two's complement faults of the sum's rounding | closed | `signoff run --only mutants` on the tests of commit 363ccda |
 | Throughput overhead (`group_cycles - H/2`) | at most 1 | 1 (129 cycles at H = 256) | closed | bench workload, commit cb02f79 |
@@ -46,27 +39,27 @@ RTL freeze is declared. The die outline is 695.974 x 319.410 um (2.18:1, 222,301
 | Tile utilization | 62% | 61.9% (outline from area) | closed | run r03 |
 | Tile channels | at most 12 um | 9.976 to 10.024 um | closed | run r03 |
 | Die outline | about 2.2:1 | 695.974 x 319.410 um (2.18:1) | closed | run r03 |
-| Static IR drop, top share | 1.6% per rail | VDD 0.627%, VSS 1.029% at the bumps, each tile at the power of its own run (estimate: the SRAM has a typical view only) | closed (top) | signoff ir, run r14 (commit 78860ea) |
-| Tile setup and hold, routed, every mode and corner | no negative slack | setup +16.0 ps (SS) after Vt recovery, hold +10.0 ps (FF) | closed (tile) | `make signoff`, run r10 (commit 6d00fe5) |
+| Static IR drop, top share | 1.6% per rail | VDD 0.627%, VSS 1.029% at the bumps, each tile at the power of its own run (estimate: the SRAM has a typical view only) | closed | signoff ir, run r15 (commit 7e5b0dd) |
+| Tile setup and hold, routed, every mode and corner | no negative slack | setup +16.0 ps (SS) after Vt recovery, hold +10.0 ps (FF) | closed | `make signoff`, run r15 (commit 7e5b0dd) |
 | Tile clock | slew at most 60 ps at TT, port registers within 55 ps | 28.3 ps, 16.5 ps | closed (tile) | signoff, run r02 |
-| Tile routing, DRC, LVS, equivalence, gate simulation, IR, mutants | signoff | SIGNOFF PASS, 26 checks | closed (tile) | `make signoff`, run r12 (commit 33a91f6) |
+| Tile routing, DRC, LVS, equivalence, gate simulation, IR, mutants | signoff | SIGNOFF PASS, 26 checks | closed | `make signoff`, run r15 (commit 7e5b0dd) |
 | Tile static IR drop | 0.4% | 0.21% | closed (tile) | signoff, run r02 |
-| Top clock tree | groups balanced, hold repairable | groups within 21.5 ps at SS and 28.7 ps at FF, 348 delay cells, 656 leaf buffers moved to their registers and 47 added; trunk in the row band, whose global-route estimate put the register mean 22 ps after the tree's (r12: 153 ps); setup -21.6 ps, hold +6.8 ps after 1,327 mend buffers | closed at CTS | run r14 (commit 78860ea) |
-| Top routing and GDS | no overflow, no DRC marker | global route 0 overflow in 38 minutes with its repair, detailed route 0 violations in 63 minutes; signoff routing, DRC (448 of 2,240 windows, drawn by the tool), LVS (metal traced to the cells' pins) and equivalence pass | closed | signoff, runs r14 (commit 78860ea) and r14b |
-| Top setup and hold, routed, every mode and corner | no negative slack | setup +12.0 ps at SS, hold +0.5 ps at FF (a scan hop), in both modes at every corner; r14 before the Vt stage's fix: -4.7 ps on 11 input paths and -1.9 ps | closed on trial r14b | signoff, trial r14b (commit c532356) on r14's database |
-| Top slew, capacitance, port buffers | signoff electrical | 0 pins over; worst slew 312.9 ps at SS (limit 320; r10: 385.4 ps), worst capacitance 12.3 fF | closed | signoff, runs r14 and r14b |
-| Top full signoff | SIGNOFF PASS | trial r14b: SIGNOFF FAIL with 28 checks passed and `levels` failed, since the tile's sign-off record was copied into the tree after the run began; `--only power,ir,levels` with the record in place passed all three (178.55 mW). Every check passed on one database, in two runs; not yet from one `make signoff` | open | trial r14b (commit c532356) |
-| Top clock slew | at most 60 ps at TT | 26.4 ps, 0 of 6,869 pins over (r10: 9 over, 76.9 ps) | closed | signoff, runs r14 and r14b |
-| Top port skew | port registers within 55.5 ps of the mean at every corner | 37.8 ps at SS (`u_wgt_in/act_load`), 34.3 ps at TT, 31.4 ps at FF (r10: 79.7 ps) | closed | signoff, runs r14 and r14b |
+| Top clock tree | groups balanced, hold repairable | groups within 21.5 ps at SS and 28.7 ps at FF, 348 delay cells, 656 leaf buffers moved to their registers and 47 added; trunk in the row band, whose global-route estimate put the register mean 22 ps after the tree's (r12: 153 ps); setup -21.6 ps, hold +6.8 ps before 1,327 mend buffers | closed | run r14 (commit 78860ea); r15's tree is byte-identical |
+| Top routing and GDS | no overflow, no DRC marker | global route 0 overflow in 35 minutes with its repair, detailed route 0 violations in 62 minutes; signoff routing, DRC (448 of 2,240 windows, drawn by the tool), LVS (metal traced to the cells' pins) and equivalence pass | closed | `make signoff`, run r15 (commit 7e5b0dd) |
+| Top setup and hold, routed, every mode and corner | no negative slack | setup +12.0 ps at SS, hold +0.5 ps at FF (a scan hop), in both modes at every corner | closed | `make signoff`, run r15 (commit 7e5b0dd) |
+| Top slew, capacitance, port buffers | signoff electrical | 0 pins over; worst slew 312.9 ps at SS (limit 320; r10: 385.4 ps), worst capacitance 12.3 fF | closed | `make signoff`, run r15 (commit 7e5b0dd) |
+| Top full signoff | SIGNOFF PASS | SIGNOFF PASS, 29 checks, 178.55 mW at TT (estimate: the SRAM has a typical view only) | closed | `make signoff`, run r15 (commit 7e5b0dd) |
+| Top clock slew | at most 60 ps at TT | 26.4 ps, 0 of 6,869 pins over (r10: 9 over, 76.9 ps) | closed | `make signoff`, run r15 (commit 7e5b0dd) |
+| Top port skew | port registers within 55.5 ps of the mean at every corner | 37.8 ps at SS (`u_wgt_in/act_load`), 34.3 ps at TT, 31.4 ps at FF (r10: 79.7 ps) | closed | `make signoff`, run r15 (commit 7e5b0dd) |
 | Top with the routed tile's views, setup at placement | at least -56 ps | +77.0 ps | closed | `make top-place TILE_VIEW_STAGE=final` |
-| Vt mix after recovery, tile | SLVT at most 25%, RVT at least 35% | 0.60% SLVT, 83.61% RVT, 0.0113 mW leakage at TT | closed (tile) | `make signoff`, run r10 (commit 6d00fe5) |
-| Vt mix after recovery, top | SLVT at most 25%, RVT at least 35% | 0.90% SLVT, 89.30% RVT (from 13.4% and 68.5%), 1.3082 mW leakage at TT | closed (top) | own check, trial r14b |
-| Scan shift through every chain | every chain | tile: 8 chains pass on the final netlist; top with the tiles' final netlists: 8 chains pass, 70,645 flops | closed | own check, trial r14b |
-| Top utilization, pins, supply layers, chains (`check_placed.py`) | the plan's | 54 of 54 items pass on the final top, 28 of 28 on the final tile | closed | own check, trial r14b |
-| Flat timing of the hierarchy | no negative slack | func SS setup +6.3 ps, func FF hold +0.5 ps, shift +23.8 ps and +4.7 ps of hold; r14 before the Vt stage's fix: -10.0 ps on 31 input paths and -1.9 ps | closed on trial r14b | own check, trial r14b |
-| Four-state reset simulation | no control output unknown | tile and top pass | closed | own check, trial r14b |
-| `make signoff` from a clean checkout | every level and own check passes | r10 ran through in 285 minutes: `smp_tile` SIGNOFF PASS, `smp_top` SIGNOFF FAIL (clocks, electrical), flat timing fails; exit 1. r12 stopped at the top's global route; r14 and r14b continued its tree. Not run at the current commit | open | run r10 (commit 6d00fe5), `runs/signoff.csv` recorded from it; runs r12, r14, r14b |
-| Hand-off views of both levels | GDS, LEF, Liberty, netlist, SPEF, SDC by make | written to `build/handoff/` by `make handoff` from the tree of trial r14b (the views one corner a session, with slew-indexed checks) | closed on the build tree | trial r14b |
+| Vt mix after recovery, tile | SLVT at most 25%, RVT at least 35% | 0.60% SLVT, 83.61% RVT, 0.0113 mW leakage at TT | closed | own check, run r15 (commit 7e5b0dd) |
+| Vt mix after recovery, top | SLVT at most 25%, RVT at least 35% | 0.90% SLVT, 89.30% RVT (from 13.4% and 68.5%), 1.3082 mW leakage at TT | closed | own check, run r15 (commit 7e5b0dd) |
+| Scan shift through every chain | every chain | tile: 8 chains, 3,994 flops, on the final netlist; top with the tiles' final netlists: 8 chains, 70,645 flops | closed | own check, run r15 (commit 7e5b0dd) |
+| Top utilization, pins, supply layers, chains (`check_placed.py`) | the plan's | 54 of 54 items pass on the final top, 28 of 28 on the final tile | closed | own check, run r15 (commit 7e5b0dd) |
+| Flat timing of the hierarchy | no negative slack | func SS setup +6.3 ps, func FF hold +0.5 ps, shift +23.8 ps and +4.7 ps of hold, 149,497 endpoints | closed | own check, run r15 (commit 7e5b0dd) |
+| Four-state reset simulation | no control output unknown | tile and top pass | closed | own check, run r15 (commit 7e5b0dd) |
+| `make signoff` from a clean checkout | every level and own check passes | SIGNOFF PASS at both levels, every own check passes, exit 0, 243 minutes (r10 at 6d00fe5: top SIGNOFF FAIL) | closed | run r15 (commit 7e5b0dd), `runs/signoff.csv` recorded from it |
+| Hand-off views of both levels | GDS, LEF, Liberty, netlist, SPEF, SDC by make | written to `build/handoff/` by `make handoff` (commit 22c7ed7) from run r15's tree: the views one corner a session, with slew-indexed checks; the top's mean clock arrival in its views 871.8, 670.8 and 554.5 ps at SS, TT and FF, as in sign-off | closed on the build tree | run r15 |
 
 Estimates that rest on the typical-only SRAM view or on the placed tile's views are marked as such in the run records.
 Coverage runs in CI from the freeze on.
