@@ -5,7 +5,7 @@ SIGNOFF_CORES ?= 10
 TILE_PLACED = build/smp_tile/results/asap7/smp_tile/base/3_place.odb
 TOP_SYNTH = build/smp_top/results/asap7/smp_top/base/1_2_yosys.v
 
-.PHONY: signoff signoff-build signoff-levels signoff-own handoff flat-timing scan-final check-final vt-final
+.PHONY: signoff signoff-build signoff-levels signoff-own handoff vt-report flat-timing scan-final check-final vt-final
 .PHONY: all help model-test tables tables-check cases bench mutants coverage early vt-mix check-tile reset-sim scan-tile ci ci-sources ci-flow
 
 all: tile-place top-place
@@ -19,7 +19,7 @@ help:
 	@echo "early       signoff --early on the placed tile and the synthesized top"
 	@echo "ci          everything that continuous integration runs"
 	@echo "signoff     both levels from synthesis to GDS, signoff at each level and the own checks"
-	@echo "handoff     GDS, LEF, Liberty, netlist, SPEF and SDC of both levels in build/handoff"
+	@echo "handoff     GDS, LEF, Liberty, netlist, SPEF, plain SDC and Vt report of both levels in build/handoff"
 
 include flow/smp_tile.mk
 include flow/smp_top.mk
@@ -100,12 +100,12 @@ signoff:
 	@mkdir -p build/signoff; status=0; \
 	$(MAKE) --no-print-directory tile-views ORFS_NUM_CORES=8 || exit 1; \
 	echo "signoff: smp_tile sign-off runs beside the top build, log in build/signoff/smp_tile.log"; \
-	signoff run signoff/smp_tile.toml --record -j 4 > build/signoff/smp_tile.log 2>&1 & tile=$$!; \
+	signoff run signoff/smp_tile.toml --release --record -j 4 > build/signoff/smp_tile.log 2>&1 & tile=$$!; \
 	$(MAKE) --no-print-directory top-final TILE_VIEW_STAGE=final ORFS_NUM_CORES=8 || status=1; \
 	wait $$tile; tile_status=$$?; tail -40 build/signoff/smp_tile.log; \
 	echo "signoff: smp_tile exit $$tile_status"; test $$tile_status -eq 0 || status=1; \
 	test $$status -eq 0 || { echo "signoff: the top build failed"; exit 1; }; \
-	signoff run signoff/smp_top.toml --record -j $(SIGNOFF_CORES) || status=1; \
+	signoff run signoff/smp_top.toml --release --record -j $(SIGNOFF_CORES) || status=1; \
 	$(MAKE) --no-print-directory -k signoff-own || status=1; \
 	echo "signoff: exit $$status (0 only when both levels pass and every own check passes)"; \
 	exit $$status
@@ -115,8 +115,8 @@ signoff-build:
 	$(MAKE) --no-print-directory top-final TILE_VIEW_STAGE=final ORFS_NUM_CORES=8
 
 signoff-levels:
-	signoff run signoff/smp_tile.toml --record -j $(SIGNOFF_CORES)
-	signoff run signoff/smp_top.toml --record -j $(SIGNOFF_CORES)
+	signoff run signoff/smp_tile.toml --release --record -j $(SIGNOFF_CORES)
+	signoff run signoff/smp_top.toml --release --record -j $(SIGNOFF_CORES)
 
 signoff-own: reset-sim flat-timing scan-final check-final vt-final
 
@@ -158,6 +158,25 @@ handoff:
 	  cp $$results/6_final.v $(HANDOFF)/$$level/$$level.v || exit 1; \
 	  cp $$results/6_final.spef $(HANDOFF)/$$level/$$level.spef || exit 1; \
 	  cp build/$$level/views/$${level}_*.lib $(HANDOFF)/$$level/ || exit 1; \
-	  cp constraints/$$level/*.sdc $(HANDOFF)/$$level/ || exit 1; \
 	done
+	for level in smp_tile smp_top; do \
+	  results=build/$$level/results/asap7/$$level/base; \
+	  for mode in func shift; do \
+	    for corner in slow fast; do \
+	      $(call orfs_make,$$level,run RUN_SCRIPT=scripts/write_plain_sdc.tcl RUN_LOG_NAME_STEM=8_plain_sdc_$${mode}_$$corner \
+	        NUM_CORES=3 TILE_SLOW_LIB=$(TILE_VIEWS)/smp_tile_slow.lib TILE_FAST_LIB=$(TILE_VIEWS)/smp_tile_fast.lib \
+	        HANDOFF_DATABASE=$$results/6_final.odb HANDOFF_SPEF=$$results/6_final.spef HANDOFF_MODE=$$mode \
+	        HANDOFF_CORNER=$$corner HANDOFF_SDC=$(HANDOFF)/$$level/$${level}_$${mode}_$$corner.sdc) || exit 1; \
+	    done; \
+	  done; \
+	done
+	python3 scripts/check_plain_sdc.py --selftest $(HANDOFF) build/signoff --logs build/plain_sdc_check
+	python3 scripts/check_plain_sdc.py $(HANDOFF) build/signoff --logs build/plain_sdc_check
+	$(MAKE) --no-print-directory vt-report
 	ls -l $(HANDOFF)/*
+
+# Vt mix of each level before and after recovery, with TT leakage and worst slack
+TILE_VIEWS = build/smp_tile/views
+vt-report:
+	python3 scripts/vt_report.py smp_tile $(HANDOFF)/smp_tile
+	python3 scripts/vt_report.py smp_top $(HANDOFF)/smp_top

@@ -188,7 +188,8 @@ Both modes derate cells and nets by 5% early and late, with 35 ps of setup and 1
 65% of the period outside the tile, counted from the mean clock arrival at the registers, with a ``BUFx4_ASAP7_75t_R``
 driver and a 10 fF load. The flow times ``func.sdc`` with ``SDC_SCAN_ENABLE_FREE`` set, which leaves ``scan_en`` free, so
 that the scan paths are repaired for hold at 1.111 ns. Paths from ``scan_en`` then get nine periods, as the enable only
-has to settle within one shift cycle. Timing views of the tile are written with ``SDC_TIMING_VIEW`` set, which leaves the
+has to settle within one shift cycle. That exception rests on the shift mode, which leaves ``scan_en`` free and times
+its tree to every flop and clock gate at the 10 ns shift clock with the port budget, at SS for setup and FF for hold. Timing views of the tile are written with ``SDC_TIMING_VIEW`` set, which leaves the
 drivers off the ports.
 
 Timing views

@@ -32,6 +32,8 @@ from the tile's outline, so the floorplan follows the tile when the tile grows.
      - Scan chains through the top's flops and every tile
    * - ``flow/smp_top/ir.tcl``
      - Static IR drop, fed at the bumps
+   * - ``flow/smp_top/post_route.tcl``
+     - Hold ECO on the routed top and the clock arrival of each sink group
    * - ``flow/smp_top/final_report.tcl``
      - Resistance of M8 and M9 for the final report
    * - ``flow/smp_top/targets.toml``
@@ -280,14 +282,14 @@ are the tiles' supply pins.
      - 6.0 um
      - Horizontal mesh over the whole die height, from 3 um above the lower edge
    * - M9
-     - 3 x 3.6 um, 3 um apart
+     - 4 x 2.0 um, 3 um apart
      - 50 um
-     - Three straps of a rail under each column of its bumps
+     - Four straps of a rail under each column of its bumps
 
 Power enters from bumps, one VDD and one VSS every 50 um in each direction, each a 16 um pad. The VSS bumps sit half a
 pitch off the VDD bumps in both directions, and the array is centred on the die. At 695.974 x 319.41 um that gives 98
-VDD and 84 VSS bumps. The three M9 straps of a rail span 16.8 um under each column of its pads, and the pieces of them
-inside each pad are the top's supply pins.
+VDD and 84 VSS bumps. The four M9 straps of a rail span 17 um under each column of its pads, each with its middle
+inside the pad, and the pieces of them inside each pad are the top's supply pins.
 
 The IR solver feeds a tile's current in at the middle of each of the tile's pin straps, so each tile's 48 mW enters
 along one vertical line at the tile's centre. From there the current climbs through M7 to M8, runs sideways on M8 to
@@ -297,8 +299,12 @@ at 2.7 um. They take 40% of the M7 tracks over the tiles, where top signals only
 keep their 5.4 um pitch and take 20% of the tracks.
 
 The sideways run on M8 sets most of the drop, and the layer is already at its limits: the deck allows M8 straps no
-wider than 2 um, and wide metal needs 1 um of space, so a rail has at most a third of M8. M9 is limited the same way,
-since the deck flags M9 wider than 4 um and pdngen drops wide straps closer than about 3 um. The tile columns stand at
+wider than 2 um, and wide metal needs 1 um of space, so a rail has at most a third of M8. M9 has the same 2 um limit
+in the kit's rules (M9.W.5), but the deck implements it as two sizings of -1 um and flags only M9 wider than 4 um, so
+``scripts/check_placed.py`` fails on any M8 or M9 supply shape wider than 2 um (``max_supply_width_um`` in
+``targets.toml``). Until run r16 the M9 straps were 3.6 um wide, which passed the deck. pdngen silently drops an M9
+strap closer than about 3 um to the next one (with 1.5 um gaps it kept every other strap), so four straps of 2 um fill
+a pad with 8 um of M9 against the earlier 10.8 um. The tile columns stand at
 86.99 um and the bump columns of a rail at 50 um, so some tile centre always lies about 20 um from the nearest column
 of one rail. The centred bump array already gives the least such distance (20.03 um), so the bump origin stays.
 
@@ -404,9 +410,11 @@ clusters hold at most 16 registers within 25 um (``CTS_CLUSTER_ARGS``), less tha
 the next, so that no leaf net reaches across an SRAM; in run r07 one that did gave its registers 201 ps of clock slew
 at the typical corner. Where the builder's repair clones a clock gate for a far group of registers, ``post_cts.tcl``
 renames the copy and its net (the builder's names put a prefix ahead of the hierarchy, which a SPEF reader can't
-match) and buffers its registers in groups of at most 16 within 40 um. Each SRAM gets a leaf buffer beside its clock
-pin, fed from the net that feeds the nearest leaf buffer of the register trees, so that it is clocked at the
-registers' level.
+match) and buffers its registers in groups of at most 16 within 40 um. Each SRAM pair gets a leaf buffer of its own in
+the channel between its two clock pins, fed by a buffer of its own beside the nearest column's delay root, and the
+balance below delays the pair ahead of its leaf buffer. Until run r16 each SRAM hung on the feed net of the nearest
+register leaf buffer, up to 134 um of wire away, and on the global routes of run r15 the SRAM pins came 15 to 35 ps
+after the register mean at FF, against 0 to 12 ps by the tree's estimate.
 
 Below small clock gates the builder can still leave a leaf net over registers up to 100 um apart. In run r08 all 49
 register clock pins over 60 ps of slew at TT sat on five such nets, the worst at 96.6 ps. ``post_cts.tcl`` therefore
@@ -424,10 +432,18 @@ Two steps then align the arrivals. First, each column's delay root is delayed by
 the column's registers arrive with the tile registers, which is the tile pin arrival plus the tile's insertion delay
 from its view. The chain takes the counts of the SLVT, LVT and RVT cells that give the least error over both corners,
 since the three flavours scale differently from SS to FF. Second, ``flow/common/balance_clock.tcl`` brings every clock
-gate's group, leaf buffer group, tile pin and SRAM pin to the latest group at SS. An SRAM's delay goes ahead of its
-own leaf buffer, which then drives the wire to the pin. The delay cells scale by about half from SS to FF, less than
+gate's group, leaf buffer group, tile pin and SRAM pin to the latest group at SS. An SRAM pair's delay goes ahead of
+its own leaf buffer, which then drives the short wire to the two pins. The delay cells scale by about half from SS to FF, less than
 the tree, so the FF target is the arrival that those cells give most groups, and the fit minimizes the larger miss of
 the two corners (``CTS_BALANCE_FIT_CORNERS``). The tile fits SS alone.
+
+Once the leaves exist, ``flow/common/scan_hops.tcl`` puts one ``BUFx2`` ahead of the SI pin of every scan flop that
+hangs straight on another scan flop's QN across two leaf nets (``SCAN_HOP_CELL``). Such a hop has nothing but wire
+between the registers, and the two leaves can arrive some 20 ps apart at FF once routed, more than the tree's
+estimate. In run r15 one such hop, from ``u_req_parse/act_write_data[44]`` to ``u_sampler/tag_q[6]``, was the routed
+top's last hold miss (-1.9 ps at FF). The chains are stitched before the tree, so the leaves are only known here. On
+the placement of run r16, 4,057 of the 6,698 bare hops crossed leaves, and the hold repair after the tree then added
+1,283 buffers (r15: 1,896).
 
 Repair after global routing
 ---------------------------
@@ -461,6 +477,20 @@ the final SPEF read instead (run r09) it behaved as in a normal route, 2,111 vio
 it worked through the whole die at the pace of a full route and was stopped in its second iteration. It is not part of
 the flow.
 
+Hold ECO on the routed top
+--------------------------
+
+The last hold fixes are made on the routed top, in the detailed route's own session
+(``flow/smp_top/post_route.tcl``, ``flow/common/hold_eco.tcl``). Each round writes the routed database, extracts it in
+a session of its own, reads the parasitics back at both corners with the SDC, puts one ``BUFx2`` straight ahead of
+every endpoint under 12 ps of hold at FF whose setup slack allows it (``HOLD_ECO_MARGIN``), legalizes the new buffers
+with every other cell locked, and routes their nets with an incremental global route and the same session's detailed
+router, which keeps its routed design and takes up only the changes. No clock cell moves. The 12 ps leave 2 ps over
+the 10 ps aimed at for the Vt moves after it and for the difference between the flow's extraction and sign-off's. The
+routed database before the ECO is kept as ``5_2_route_before_eco.odb``. A round in a session of its own saw 305,544
+routing violations a tenth of the way through on the top, as the repair of run r08 did, and on the tile, with only the
+changed nets' guides left, 210 at seven tenths.
+
 Vt recovery keeps every slew on the nets of a moved cell 20 ps under the SDC's limit (``VT_SLEW_LIMIT`` = 300 ps),
 since an RVT driver has slower edges. It then mends what the routed top still misses by Vt alone (``VT_FIX``): each
 cell on a failing setup path and each driver of a pin over the slew limit goes one Vt faster, and each cell on a
@@ -479,13 +509,12 @@ that group, and the worst port register came to +34.8 ps.
 The Vt stage reads the SDC again once the routed parasitics are in (``VT_READ_SDC``). The filled database's SDC keeps
 the port budgets of the global routes' mean arrival, and on run r14's routed top the stage read setup as +15.2 ps
 where sign-off, which counts the budgets from the routed mean, read -4.7 ps on eleven input paths; read again, the
-stage sees what sign-off sees, and on the same database (trial r14b) it left +10.7 ps and sign-off +12.0 ps. A hold
-miss whose data path has no cell left to slow gets its capture register's clock earlier instead
-(``VT_HOLD_CLOCK_GROUP`` = 40): the first clock cell on that register's path that serves at most 40 registers, lies
-on no clock path of the launching register, and has a faster Vt goes one Vt faster. Run r14's only hold miss, -1.9 ps
-at FF, was such a hop, from ``u_req_parse/act_write_data[44]`` QN straight to ``u_sampler/tag_q[6]`` SI with the
-launching flop RVT already; the leaf buffer of the sampler's parameter registers went from LVT to SLVT, and sign-off
-read +0.5 ps there.
+stage sees what sign-off sees, and on the same database (trial r14b) it left +10.7 ps and sign-off +12.0 ps. Up to
+run r15 a hold miss whose data path had no cell left to slow got its capture register's clock one Vt faster instead
+(``VT_HOLD_CLOCK_GROUP``). Run r14's and r15's only hold miss, -1.9 ps at FF, was such a hop, from
+``u_req_parse/act_write_data[44]`` QN straight to ``u_sampler/tag_q[6]`` SI, and the leaf buffer of the sampler's
+parameter registers went from LVT to SLVT, which moved every register on that leaf. The top no longer sets it: the scan
+hop buffers and the hold ECO above take such misses on the data side.
 
 Running the flow
 ----------------

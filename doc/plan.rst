@@ -77,7 +77,9 @@ Clock
 
 There is one functional clock, ``clk``, at 1,111 ps, with 35 ps of setup and 10 ps of hold uncertainty and 5% derates on
 cells and nets, early and late. The SRAMs, which have only a typical timing view, are derated by 10%. Scan shift runs on
-the same clock at 10 ns with ``scan_en`` high. In functional mode the paths into the tiles' ``scan_in`` pins have no
+the same clock at 10 ns. Shift mode leaves ``scan_en`` free, so that the enable's tree to every flop, clock gate and
+tile is timed there with its port budget, and the layout flow's multicycle of nine periods on ``scan_en`` rests on that
+check. In functional mode the paths into the tiles' ``scan_in`` pins have no
 setup check, because they only shift and the tile's registers ignore them while ``scan_en`` is low, as the tile's
 ``equiv`` and ``rtl`` checks prove. Their hold is checked in both modes.
 

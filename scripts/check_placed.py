@@ -384,6 +384,22 @@ def check_routing(report, block, routing):
     wanted = set(routing.get("supply_layers", []))
     report.check("routing/supply_layers", supply_layers == wanted,
                  f"grid on {sorted(supply_layers)}, target {sorted(wanted)}")
+
+    # Hold rails and straps to the kit's widest metal, which the deck checks
+    # only above twice that width on M9
+    for layer_name, limit in sorted(routing.get("max_supply_width_um", {}).items()):
+        widest = 0
+        shapes = 0
+        for net in block.getNets():
+            for swire in net.getSWires():
+                for wire in swire.getWires():
+                    if wire.isVia() or wire.getTechLayer().getName() != layer_name:
+                        continue
+                    shapes += 1
+                    widest = max(widest, min(wire.getDX(), wire.getDY()))
+        widest_um = microns(block, widest)
+        report.check(f"routing/supply_width_{layer_name}", shapes > 0 and widest_um <= limit + 1e-6,
+                     f"{shapes} supply shapes on {layer_name}, widest {widest_um:.3f} um, at most {limit}")
     high_wires = 0
     for net in block.getNets():
         wire = net.getWire()
@@ -433,7 +449,8 @@ def selftest(level, database):
         },
         "smp_top": {
             f"{cases}/smp_top_wrong_targets.toml": {"outline/aspect", "channels/smp_tile",
-                                                    "macros/orientation", "pins/side"},
+                                                    "macros/orientation", "pins/side",
+                                                    "routing/supply_width_M7"},
             f"{cases}/smp_top_wrong_settings.mk": {"settings/MAX_ROUTING_LAYER"},
         },
     }[level]

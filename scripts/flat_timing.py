@@ -213,6 +213,7 @@ def read_annotation(run_dir, problems):
 def read_figures(path, problems):
     keys = ["endpoints"] + [f"{check}_{figure}" for check in ("setup", "hold")
                             for figure in ("wns", "tns", "violators")]
+    keys += [f"scan_enable_{check}_wns" for check in ("setup", "hold")]
     if not path.exists():
         problems.append("figures.txt missing")
         return None
@@ -292,6 +293,13 @@ def judge(run_dir, returncode, timed_out, tile_count):
                 problems.append(f"{check} WNS {figures[f'{check}_wns']:.1f} ps, "
                                 f"TNS {figures[f'{check}_tns']:.1f} ps, "
                                 f"{figures[f'{check}_violators']:.0f} violating endpoints")
+        # Shift mode leaves scan_en free, and func mode holds it low
+        for check in ("setup", "hold"):
+            slack = figures[f"scan_enable_{check}_wns"]
+            if run_dir.name.startswith("shift") and abs(slack) >= 1e20:
+                problems.append(f"no {check} path from scan_en in shift mode")
+            elif abs(slack) < 1e20 and slack < 0:
+                problems.append(f"scan_en {check} slack {slack:.1f} ps")
     read_paths(run_dir / "setup.rpt", "setup", figures, problems)
     read_paths(run_dir / "hold.rpt", "hold", figures, problems)
     return figures, problems
@@ -304,6 +312,9 @@ def summary_line(name, figures, problems, seconds):
                 f"({figures['setup_violators']:.0f} failing), hold {figures['hold_wns']:+8.1f} ps "
                 f"TNS {figures['hold_tns']:9.1f} ({figures['hold_violators']:.0f} failing), {seconds:.0f} s, "
                 f"{figures['endpoints']:.0f} endpoints, {figures['loadless']} drivers without a load or wires")
+        if abs(figures["scan_enable_setup_wns"]) < 1e20:
+            text += (f", scan_en setup {figures['scan_enable_setup_wns']:+.1f} ps, "
+                     f"hold {figures['scan_enable_hold_wns']:+.1f} ps")
     else:
         text = f"{verdict} {name:<11} no figures, {seconds:.0f} s"
     return [text] + [f"    {problem}" for problem in problems]
@@ -444,6 +455,18 @@ def selftest(jobs, libraries, out, tool):
     _, problems = judge(broken, 0, False, 2)
     caught = [problem for problem in problems if "no hold_wns" in problem]
     log(f"{'PASS' if caught else 'FAIL'} selftest missing_figure: "
+        f"{'caught: ' + caught[0] if caught else 'not caught'}")
+    results.append(bool(caught))
+
+    # Read the clean run as a shift run, in which scan_en must be timed
+    shift = out / "shift_without_scan_enable"
+    shift.mkdir(parents=True, exist_ok=True)
+    for item in clean.iterdir():
+        if item.is_file():
+            shutil.copyfile(item, shift / item.name)
+    _, problems = judge(shift, 0, False, 2)
+    caught = [problem for problem in problems if "from scan_en in shift mode" in problem]
+    log(f"{'PASS' if caught else 'FAIL'} selftest shift_without_scan_enable: "
         f"{'caught: ' + caught[0] if caught else 'not caught'}")
     results.append(bool(caught))
     return results

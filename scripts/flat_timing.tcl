@@ -109,6 +109,17 @@ foreach {check side} {setup max hold min} {
   puts $figures [format "%s_tns %.2f" $check [total_negative_slack -$side]]
   puts $figures "${check}_violators [sta::endpoint_violation_count $side]"
 }
+
+# Time the scan enable's tree alone, into the tiles too, where the mode leaves it free
+set scan_enable [get_ports -quiet scan_en]
+foreach {check side} {setup max hold min} {
+  set ends {}
+  if {[llength $scan_enable]} {
+    set ends [find_timing_paths -from $scan_enable -path_delay $side -group_path_count 1 -endpoint_path_count 1]
+  }
+  set slack [expr {[llength $ends] ? 1e12 * [[lindex $ends 0] slack] : 1e30}]
+  puts $figures [format "scan_enable_%s_wns %.2f" $check $slack]
+}
 close $figures
 step "wrote figures.txt"
 puts "flat: done"

@@ -21,6 +21,8 @@ if {![info exists ::env(SDC_SCAN_ENABLE_FREE)]} {
 } else {
   # Give paths from scan_en nine periods in the layout flow. The enable only
   # has to settle within one 10 ns shift cycle, and its tree reaches every flop.
+  # Shift mode (shift.sdc) times these paths at sign-off, at the shift clock
+  # with the port budget, and this exception rests on it.
   set_multicycle_path -setup 9 -from [get_ports scan_en]
   set_multicycle_path -hold 8 -from [get_ports scan_en]
 }

@@ -14,9 +14,10 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
 # Scan enable
-# Hold scan_en high, which selects the scan input of every flop and opens
-# every clock gate for the whole shift.
-set_case_analysis 1 [get_ports scan_en]
+# Leave scan_en free, so that its tree to every flop's SE pin and every clock
+# gate's test enable is timed at the shift clock with the port budget below.
+# The layout flow's nine-period multicycle on scan_en (func.sdc) rests on
+# this check.
 
 # Port drive and load
 set_load 10 [all_outputs]

@@ -12,7 +12,8 @@ if {![info exists ::env(SDC_SCAN_ENABLE_FREE)]} {
   set_case_analysis 0 [get_ports scan_en]
 } else {
   # Give paths from scan_en nine periods in the layout flow. The enable only has to settle within one 10 ns
-  # shift cycle, and it runs unregistered to every flop of the top and the tiles.
+  # shift cycle, and it runs unregistered to every flop of the top and the tiles. Shift mode (shift.sdc)
+  # times these paths at sign-off, at the shift clock with the port budget, and this exception rests on it.
   set_multicycle_path -setup 9 -from [get_ports scan_en]
   set_multicycle_path -hold 8 -from [get_ports scan_en]
 }

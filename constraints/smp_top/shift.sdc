@@ -6,8 +6,9 @@ set_clock_uncertainty -setup 35 [get_clocks clk]
 set_clock_uncertainty -hold 10 [get_clocks clk]
 
 # Scan enable
-# Hold scan_en high, since this mode times the scan chains only.
-set_case_analysis 1 [get_ports scan_en]
+# Leave scan_en free, so that its tree to the SE pins of the top's flops, the clock gates' test enables and the
+# tiles' scan_en pins is timed at the shift clock with the port budget below. The layout flow's nine-period
+# multicycle on scan_en (func.sdc) rests on this check.
 
 # Derates
 set_timing_derate -early 0.95

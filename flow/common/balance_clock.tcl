@@ -128,14 +128,21 @@ if {[info procs ::balance_macro_offset] ne ""} {
       continue
     }
     # Delay each such pin alone, since its leaf buffer may feed clock gates
-    # too. Where the pin has a buffer of its own, the delay goes ahead of
-    # that buffer, which then drives the pin's wire in place of a delay cell.
+    # too. Where the pin has a buffer of its own, or shares one with other
+    # blocks' clock pins alone, the delay goes ahead of that buffer, which
+    # then drives the pins' wire in place of a delay cell.
     set pin [get_full_name [get_pins [$inst getName]/clk]]
     set group [list [$inst getName] $pin]
     set net [[$inst findITerm clk] getNet]
-    if {$net ne "NULL" && [llength [$net getITerms]] == 2 && [$net getFirstOutput] ne "NULL"} {
+    if {$net ne "NULL" && [$net getFirstOutput] ne "NULL"} {
       set driver [[$net getFirstOutput] getInst]
-      if {[string match BUF* [[$driver getMaster] getName]]} {
+      set blocks_only 1
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && ![[[$iterm getInst] getMaster] isBlock]} {
+          set blocks_only 0
+        }
+      }
+      if {$blocks_only && [string match BUF* [[$driver getMaster] getName]]} {
         set group [list [$driver getName] [$driver getName]/A]
       }
     }

@@ -7,7 +7,7 @@
 # did not bound it. Each round here puts one hold buffer straight ahead of
 # every endpoint still under the margin, where the endpoint has the setup
 # slack for it.
-proc mend_hold {margin rounds estimate} {
+proc mend_hold {margin rounds estimate {prefix mendhold}} {
   set cell $::env(MEND_HOLD_CELL)
   set setup_reserve 40.0
   set added 0
@@ -41,7 +41,7 @@ proc mend_hold {margin rounds estimate} {
       break
     }
     foreach pin $pins {
-      set name mendhold_[incr added]
+      set name ${prefix}_[incr added]
       set location [[sta::sta_to_db_inst [get_cells -of_objects [get_pins $pin]]] getLocation]
       insert_buffer -buffer_cell $cell -load_pins [get_pins $pin] -buffer_name $name -net_name ${name}_net \
         -location [lmap value $location {expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}}]

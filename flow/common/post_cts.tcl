@@ -5,6 +5,11 @@ if {[env_var_exists_and_non_empty CTS_BALANCE_CELLS]} {
   source $::env(FLOW_COMMON)/balance_clock.tcl
 }
 
+# Buffer the bare scan hops between clock leaves where the level asks for it
+if {[env_var_exists_and_non_empty SCAN_HOP_CELL]} {
+  source $::env(FLOW_COMMON)/scan_hops.tcl
+}
+
 # Read the SDC again, so port budgets count from the mean clock arrival
 set ::clock_tree_built 1
 read_sdc $::env(SMP_SDC_FILE)

@@ -43,8 +43,10 @@ proc clock_group {pin} {
   }
 }
 
-proc clock_report {label} {
-  estimate_parasitics -placement
+proc clock_report {label {estimate 1}} {
+  if {$estimate} {
+    estimate_parasitics -placement
+  }
   sta::worst_slack_cmd max
   set sums {}
   set pins [concat [all_registers -edge_triggered -clock_pins] \

@@ -83,6 +83,10 @@ export CTS_BALANCE_SPLIT_LEAVES = 1
 export CTS_GATE_CELLS = ICG*
 export CTS_BALANCE_TOLERANCE = 2
 
+# Buffer each bare scan hop whose flops sit on different clock leaves
+# (flow/common/scan_hops.tcl)
+export SCAN_HOP_CELL = BUFx2_ASAP7_75t_R
+
 # Repair again on the final global routes, which the flow's own repair
 # leaves unchecked (run r07: SRAM write data nets at 543 ps of slew, routed)
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_COMMON)/grt_repair.tcl
@@ -117,10 +121,13 @@ export VT_PORT_SKEW_GROUP = 40
 # in sign-off on input paths). The tile's flow and sign-off agreed within
 # 0.5 ps (run r12: +16.5 and +16.0 ps), so the tile keeps its flow.
 export VT_READ_SDC = 1
-# Mend a hold miss that no data cell can take by one Vt faster on a clock
-# cell of the capture register that serves at most 40 registers (run r14: a
-# bare scan hop at -1.9 ps at FF)
-export VT_HOLD_CLOCK_GROUP = 40
+# Bring every hold endpoint to 12 ps at FF by buffers on the routed top, in
+# the detailed route's session (flow/common/hold_eco.tcl), leaving 2 ps over
+# the 10 ps aimed at for the Vt moves after it and for the difference between
+# the flow's extraction and sign-off's. In run r15 a bare scan hop at -1.9 ps
+# was mended by a clock cell's Vt instead.
+export HOLD_ECO_MARGIN = 12
+export POST_DETAIL_ROUTE_TCL = $(FLOW_LEVEL)/post_route.tcl
 
 # Final report
 export PRE_FINAL_REPORT_TCL = $(FLOW_LEVEL)/final_report.tcl

@@ -24,13 +24,14 @@ add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 2.156 -pitch 5.4 -offse
 add_pdn_stripe -grid top -layer M8 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 3.0 \
   -starts_with POWER -extend_to_boundary
 
-# Three M9 straps of a rail under each column of its bumps, 3.6 um wide with 3 um gaps. pdngen silently drops a wide
-# strap closer than about 3 um to the next one, and the deck flags M9 wider than 4 um.
+# Four M9 straps of a rail under each column of its bumps, 2 um wide (the kit's widest M9) with 3 um gaps, so that
+# each has its middle under the 16 um pad. pdngen silently drops an M9 strap closer than about 3 um to the next one
+# (1.5 um gaps kept every other strap), and the deck flags M9 only over 4 um, so check_placed.py holds the width.
 set vdd_column [lindex [dict get $bump_origin VDD] 0]
 set vss_column [lindex [dict get $bump_origin VSS] 0]
-set strap_count 3
+set strap_count 4
 set strap_gap 3.0
-set strap_width 3.6
+set strap_width 2.0
 set strap_span [expr {$strap_count * $strap_width + ($strap_count - 1) * $strap_gap}]
 for {set strap 0} {$strap < $strap_count} {incr strap} {
   set offset [expr {$vdd_column - ($strap_span - $strap_width) / 2 + $strap * ($strap_width + $strap_gap)}]

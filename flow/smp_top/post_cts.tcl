@@ -149,67 +149,62 @@ foreach inst [$block getInsts] {
 puts "post_cts: $leaf_moves leaf buffers moved to their registers, $leaf_copies added for far registers"
 estimate_parasitics -placement
 
-# Give each SRAM a leaf buffer of its own beside its clock pin, fed from the
-# net that feeds the nearest leaf buffer of the register trees. The SRAM is
-# then clocked at the level of the registers.
-set leaf_buffers {}
-dict for {column root} $::column_roots {
-  set stack [list [[[$block findInst $root] findITerm Y] getNet]]
-  while {[llength $stack]} {
-    set stack [lassign $stack net]
-    if {$net eq "NULL"} {
-      continue
-    }
-    set registers 0
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} {
-        continue
-      }
-      set inst [$iterm getInst]
-      set master [[$inst getMaster] getName]
-      if {[string match BUF* $master]} {
-        lappend stack [[$inst getFirstOutput] getNet]
-      } elseif {[string match SDF* $master]} {
-        incr registers
-      }
-    }
-    if {$registers} {
-      lappend leaf_buffers [[$net getFirstOutput] getInst]
-    }
+# Give each SRAM pair a leaf buffer of its own in the channel between its two
+# clock pins, fed by a buffer of its own beside the nearest column's delay
+# root. The balance below then delays the pair ahead of its leaf buffer to the
+# registers. In run r15 each SRAM hung on the feed net of the nearest register
+# leaf buffer, up to 134 um away, and on the global routes the SRAM pins came
+# 15 to 35 ps after the register mean at FF, against 0 to 12 ps by this
+# stage's estimate.
+set sram_pins {}
+foreach entry $::sram_clock_pins {
+  set iterm [[$block findInst [lindex $entry 0]] findITerm clk]
+  lassign [$iterm getAvgXY] found pin_x pin_y
+  lappend sram_pins [list $iterm $pin_x $pin_y]
+}
+set sram_pins [lsort -integer -index 1 $sram_pins]
+set pairs {}
+while {[llength $sram_pins]} {
+  set sram_pins [lassign $sram_pins first]
+  set second [lindex $sram_pins 0]
+  if {[llength $second] && [lindex $second 1] - [lindex $first 1] < 20000
+      && abs([lindex $second 2] - [lindex $first 2]) < 20000} {
+    set sram_pins [lrange $sram_pins 1 end]
+    lappend pairs [list $first $second]
+  } else {
+    lappend pairs [list $first]
   }
 }
-puts "post_cts: [llength $leaf_buffers] leaf buffers drive ungated registers"
 
-set sram_count 0
-foreach entry $::sram_clock_pins {
-  lassign $entry inst_name root_name
-  set iterm [[$block findInst $inst_name] findITerm clk]
-  lassign [$iterm getAvgXY] found pin_x pin_y
-  set best ""
-  set best_distance 1e18
-  foreach leaf $leaf_buffers {
-    lassign [$leaf getLocation] x y
-    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-    if {$distance < $best_distance} {
-      set best $leaf
-      set best_distance $distance
-    }
-  }
-  set name clkleaf_sram_[incr sram_count]
+set pair_count 0
+foreach pair $pairs {
+  lassign [run_centre $pair] pair_x pair_y
+  set column [column_of [expr {$pair_x / 1000.0}]]
+  set root [$block findInst [dict get $::column_roots $column]]
+  set name clkleaf_sram_[incr pair_count]
+  set feed_buffer [odb::dbInst_create $block $leaf_master clksram_feed_$pair_count]
+  set feed_net [odb::dbNet_create $block clksram_feed_${pair_count}_net]
+  $feed_net setSigType CLOCK
+  $feed_buffer setLocation {*}[$root getLocation]
+  $feed_buffer setPlacementStatus PLACED
+  [$feed_buffer findITerm A] connect [[$root findITerm Y] getNet]
+  [$feed_buffer findITerm Y] connect $feed_net
   set buffer [odb::dbInst_create $block $leaf_master $name]
   set net [odb::dbNet_create $block ${name}_net]
   $net setSigType CLOCK
-  $buffer setLocation [expr {$pin_x - 5000}] $pin_y
+  $buffer setLocation $pair_x $pair_y
   $buffer setPlacementStatus PLACED
-  set feed [[$best findITerm A] getNet]
-  [$buffer findITerm A] connect $feed
+  [$buffer findITerm A] connect $feed_net
   [$buffer findITerm Y] connect $net
-  $iterm connect $net
-  foreach item [list $feed $net] {
+  foreach sink $pair {
+    [lindex $sink 0] connect $net
+  }
+  foreach item [list [[$root findITerm Y] getNet] $feed_net $net] {
     est::estimate_parasitic_net [sta::find_net [$item getName]]
   }
-  puts [format "post_cts: %s/clk on %s, fed beside %s, %.1f um away" $inst_name $name [$best getName] \
-    [expr {$best_distance / 1000.0}]]
+  puts [format "post_cts: %s on %s, fed from column %d, %.1f um away" \
+    [join [lmap sink $pair {[[lindex $sink 0] getInst] getName}] " and "] $name $column \
+    [expr {(abs($pair_x - [lindex [$root getLocation] 0]) + abs($pair_y - [lindex [$root getLocation] 1])) / 1000.0}]]
 }
 
 # Give each tile clock pin a buffer of its own, 2 um from the pin towards

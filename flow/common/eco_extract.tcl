@@ -1,0 +1,6 @@
+# Extraction of a routed database
+
+read_db $::env(ECO_DATABASE)
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(ECO_SPEF)
