@@ -6,7 +6,7 @@ TILE_PLACED = build/smp_tile/results/asap7/smp_tile/base/3_place.odb
 TOP_SYNTH = build/smp_top/results/asap7/smp_top/base/1_2_yosys.v
 
 .PHONY: signoff signoff-build signoff-levels signoff-own handoff vt-report flat-timing scan-final check-final vt-final
-.PHONY: all help model-test tables tables-check cases bench mutants coverage early vt-mix check-tile reset-sim scan-tile ci ci-sources ci-flow
+.PHONY: all help model-test tables tables-check cases bench mutants formal-mutants coverage early vt-mix check-tile reset-sim scan-tile ci ci-sources ci-flow
 
 all: tile-place top-place
 
@@ -48,6 +48,10 @@ mutants:
 	signoff run signoff/smp_tile.toml --only mutants -j $(SIGNOFF_CORES) --out build/signoff/smp_tile.mutants
 	signoff run signoff/smp_top.toml --only mutants -j $(SIGNOFF_CORES) --out build/signoff/smp_top.mutants
 
+# Equivalence proofs of the surviving control mutants, each beside a control mutant that must fail
+formal-mutants:
+	python3 tests/formal/run_mutant_proofs.py build/formal
+
 coverage:
 	signoff run signoff/smp_tile.toml --only coverage -j $(SIGNOFF_CORES) --out build/signoff/smp_tile.coverage
 	signoff run signoff/smp_top.toml --only coverage -j $(SIGNOFF_CORES) --out build/signoff/smp_top.coverage
@@ -87,7 +91,7 @@ ci:
 	echo "ci: source checks exit $$sources, flow exit $$flow"; \
 	test $$sources -eq 0 -a $$flow -eq 0
 
-ci-sources: tables-check model-test reset-sim bench mutants coverage
+ci-sources: tables-check model-test reset-sim formal-mutants bench mutants coverage
 
 ci-flow: check-tile scan-tile early
 
@@ -118,7 +122,7 @@ signoff-levels:
 	signoff run signoff/smp_tile.toml --release --record -j $(SIGNOFF_CORES)
 	signoff run signoff/smp_top.toml --release --record -j $(SIGNOFF_CORES)
 
-signoff-own: reset-sim flat-timing scan-final check-final vt-final
+signoff-own: reset-sim formal-mutants flat-timing scan-final check-final vt-final
 
 # Flat timing of the top with every tile's netlist and parasitics inside
 flat-timing:

@@ -401,13 +401,25 @@ mutant run caught 30 of 30 mutants over all modules and 18 of 20 in control logi
    * - Mutant
      - Why no run catches it
    * - Reset term of the stage-one clock gate in the multiplier of the post unit of tile 13, inverted
-     - From the RTL, no output can change (not proved by a tool). The gate then opens in every cycle outside reset, so the stage-one registers also load
-       when their operand is not valid. They hold data only, and the next stage takes them only in the cycle after a
-       valid load, when they still hold that load. During reset the gate follows its enable, but nothing behind it
-       has a reset.
+     - None can, because the mutant is equivalent at the multiplier's readers. SymbiYosys proves this with ABC PDR
+       (``python3 tests/formal/run_mutant_proofs.py``, proof ``mutant_105``, under two minutes for all six
+       proofs). Both copies of the multiplier start from one arbitrary state, every input is free, ``scan_en``
+       included, and each clock gate carries the cell model of the reset simulation. ``out_valid`` matches in every
+       cycle, and ``out_tag`` and ``out_product`` match whenever ``out_valid`` is high. They can differ while
+       ``out_valid`` is low, because in a reset every gate of the original opens and the later stages take the
+       stale stage-one registers. No reader sees this, since the post unit takes the product and its tag only with
+       ``out_valid`` and the candidate lists use ``result_value`` only with ``result_valid``. The same set-up
+       fails when the stage-one gate's enable term is inverted instead (``control_105``).
    * - Load enable of the result register of the sampler's serial multiplier held on
-     - From the RTL, no output can change (not proved by a tool). The result and tag registers then load in every cycle, but every reader takes them only
-       in the cycle in which ``done`` is high, and in that cycle they hold the total of the final step as before.
+     - None can, because the mutant is equivalent at the sampler's outputs. The same command proves this in two
+       parts. In the serial multiplier, k-induction in SymbiYosys with Z3 (``mutant_108``) shows that ``busy``,
+       ``done`` and ``done_tag`` always match, and that ``result`` matches while ``done`` is high or the result is
+       settled, which holds from a final add until the next start or active step. The sampler takes ``result``
+       into ``threshold`` and ``total`` only with ``done``, but its weight banks take it on every shift. A second
+       k-induction, with Yices on the merge and sampler from reset with ``scan_en`` low (``reads_108``), shows
+       that the cut reads only bank entries that came in while ``done`` was high or the result was settled. The
+       multiplier proof fails when the result register loads one cycle late, with ``done`` (``control_108``),
+       and the read check fails when a bank gets one pad too few (``reads_control_108``).
 
 Limits
 ------
