@@ -32,8 +32,10 @@ from the tile's outline, so the floorplan follows the tile when the tile grows.
      - Scan chains through the top's flops and every tile
    * - ``flow/smp_top/ir.tcl``
      - Static IR drop, fed at the bumps
-   * - ``flow/smp_top/post_route.tcl``
-     - Hold ECO on the routed top and the clock arrival of each sink group
+   * - ``flow/smp_top/pre_fill.tcl``
+     - SRAM pair clocks by Vt, hold ECO on the routed top, clock arrival of each sink group
+   * - ``flow/smp_top/sram_clock.tcl``
+     - SRAM pair clock arrivals by Vt on the routed wires
    * - ``flow/smp_top/final_report.tcl``
      - Resistance of M8 and M9 for the final report
    * - ``flow/smp_top/targets.toml``
@@ -480,16 +482,31 @@ the flow.
 Hold ECO on the routed top
 --------------------------
 
-The last hold fixes are made on the routed top, in the detailed route's own session
-(``flow/smp_top/post_route.tcl``, ``flow/common/hold_eco.tcl``). Each round writes the routed database, extracts it in
-a session of its own, reads the parasitics back at both corners with the SDC, puts one ``BUFx2`` straight ahead of
-every endpoint under 12 ps of hold at FF whose setup slack allows it (``HOLD_ECO_MARGIN``), legalizes the new buffers
-with every other cell locked, and routes their nets with an incremental global route and the same session's detailed
-router, which keeps its routed design and takes up only the changes. No clock cell moves. The 12 ps leave 2 ps over
-the 10 ps aimed at for the Vt moves after it and for the difference between the flow's extraction and sign-off's. The
-routed database before the ECO is kept as ``5_2_route_before_eco.odb``. A round in a session of its own saw 305,544
-routing violations a tenth of the way through on the top, as the repair of run r08 did, and on the tile, with only the
-changed nets' guides left, 210 at seven tenths.
+The last clock and hold fixes are made on the routed top, in the fill stage ahead of the fillers
+(``flow/smp_top/pre_fill.tcl``). The routed database is first extracted in a session of its own and read back at both
+corners with the SDC. Extraction in the same session rewrites the wires under the router: a routed-database repair of
+run r08 that did so saw 761,778 routing violations a fifth of the way through, and the first trial of this step 305,544
+a tenth of the way through.
+
+The balance sets each SRAM pair's delay on placement parasitics, and the routed feed wires move the pairs: on the
+routed top of run r16 the pairs lay 15 ps before to 37 ps after the register mean at SS, where the tree's estimate had
+them within 13 ps of each other, and the early pair's inputs were the top's worst setup paths. ``sram_clock.tcl``
+therefore moves, in each round, one clock cell of every pair outside 10 ps of the mean (``SRAM_CLOCK_WINDOW``) by one
+Vt: the cell nearest the SRAMs that serves the pair alone and can still move that way. A move that leaves the pair
+further out is taken back. Offline, on r16's routed database, eight rounds brought the pairs to within 12.4 ps and
+the worst setup from -36.9 to -25.3 ps.
+
+``flow/common/hold_eco.tcl`` then puts a chain of ``BUFx2`` cells straight ahead of every endpoint under 12 ps of hold
+at FF (``HOLD_ECO_MARGIN``), one for each 8 ps that it lacks (``HOLD_ECO_STEP``), where its setup slack keeps 40 ps
+over the chain at 20 ps a buffer at SS. The new buffers are legalized with every other cell locked, and their nets are
+routed by an incremental global route and a detailed route with every net's guides, so that the router may move other
+nets out of the new buffers' way. No clock cell moves for hold. The 12 ps leave 2 ps over the 10 ps aimed at for the
+Vt moves after it and for the difference between the flow's extraction and sign-off's.
+
+Trial r16 tried two cheaper routes first. In the detailed route's own session a second route with every net's guides
+took about as long as the first (52 minutes, and 3,500 violations halfway through its first pass), and one buffer an
+endpoint would have left endpoints for a second round. Given only the changed nets' guides, the router found 1,877
+violations after its first pass and stalled at about 580 in its third, since it could move no other net.
 
 Vt recovery keeps every slew on the nets of a moved cell 20 ps under the SDC's limit (``VT_SLEW_LIMIT`` = 300 ps),
 since an RVT driver has slower edges. It then mends what the routed top still misses by Vt alone (``VT_FIX``): each

@@ -122,12 +122,22 @@ export VT_PORT_SKEW_GROUP = 40
 # 0.5 ps (run r12: +16.5 and +16.0 ps), so the tile keeps its flow.
 export VT_READ_SDC = 1
 # Bring every hold endpoint to 12 ps at FF by buffers on the routed top, in
-# the detailed route's session (flow/common/hold_eco.tcl), leaving 2 ps over
-# the 10 ps aimed at for the Vt moves after it and for the difference between
-# the flow's extraction and sign-off's. In run r15 a bare scan hop at -1.9 ps
-# was mended by a clock cell's Vt instead.
+# the fill stage ahead of the fillers (flow/common/hold_eco.tcl), leaving 2 ps
+# over the 10 ps aimed at for the Vt moves after it and for the difference
+# between the flow's extraction and sign-off's. In run r15 a bare scan hop at
+# -1.9 ps was mended by a clock cell's Vt instead.
 export HOLD_ECO_MARGIN = 12
-export POST_DETAIL_ROUTE_TCL = $(FLOW_LEVEL)/post_route.tcl
+# One round, with a BUFx2 for every 8 ps that an endpoint lacks at FF, each
+# counted as 20 ps at SS against the endpoint's setup slack. Each round takes
+# an incremental global route and a detailed route of the changed nets.
+export HOLD_ECO_ROUNDS = 1
+export HOLD_ECO_STEP = 8
+export HOLD_ECO_SETUP_STEP = 20
+export PRE_FILLCELL_TCL = $(FLOW_LEVEL)/pre_fill.tcl
+# Ahead of it, bring each SRAM pair within 10 ps of the register mean at SS
+# and FF by the Vt of the clock cells that serve the pair alone
+# (flow/smp_top/sram_clock.tcl)
+export SRAM_CLOCK_WINDOW = 10
 
 # Final report
 export PRE_FINAL_REPORT_TCL = $(FLOW_LEVEL)/final_report.tcl
