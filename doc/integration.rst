@@ -1,0 +1,553 @@
+Ettlingen-SMP integration
+=========================
+
+Ettlingen-SMP (``smp_top``) is the sampling logits head of an LLM accelerator, a hard block on ASAP7 that closes at
+1.111 ns (900 MHz) at the SS corner. It contains sixteen copies of the hardened tile ``smp_tile`` and ten
+``fakeram_256x128`` SRAMs. It takes the weight stream and the request stream and returns tokens, and every port sits on
+its west edge. You place ``smp_top`` as one block. The tile lies inside it and is described here where its own views
+are handed off too. What the ports do is specified in the interface specification.
+
+Both levels were signed off in run r15, a ``make signoff`` from a clean checkout of commit 7e5b0dd: SIGNOFF PASS for
+``smp_tile`` (26 checks) and for ``smp_top`` (29 checks), and every check of the project's own passed. The current
+commit changes the top's power grid, clock leaves and hold fixes after that run, and its own clean sign-off has not
+run yet. Each figure below names the run that gave it.
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views of both levels from their routed databases into ``build/handoff/smp_top/`` and
+``build/handoff/smp_tile/``. The top is built on the routed tile's views, as in ``make signoff``. The views now in the
+build tree come from run r15's databases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - File
+     - Content
+   * - ``smp_top.gds``, ``smp_tile.gds``
+     - Layout after Vt recovery. The top's GDS holds the tile's layout. It references ``fakeram_256x128`` ten times but
+       does not define it, because the kit's SRAM has no layout, so your stream-out must supply that cell.
+   * - ``smp_top.lef``, ``smp_tile.lef``
+     - Abstract with pins and obstructions
+   * - ``*_slow.lib``, ``*_typical.lib``, ``*_fast.lib``
+     - Timing models at SS, TT and FF, each written in a session of its own. Setup and hold checks are tables over the
+       input pin's slew (10, 40, 80, 160 and 320 ps).
+   * - ``smp_top.v``, ``smp_tile.v``
+     - Final netlist after Vt recovery
+   * - ``smp_top.spef``, ``smp_tile.spef``
+     - Extracted parasitics of the routed level
+   * - ``<level>_<mode>_<corner>.sdc``
+     - Plain constraints of each mode (``func``, ``shift``) at the slow and the fast corner, written from the
+       project's SDC on the routed database. They need no sign-off tool and no environment variable, and every port
+       delay names its reference pin. ``make handoff`` reads each of them once more in a fresh OpenSTA session with
+       the hand-off netlist, Liberty and SPEF alone, and fails where the worst setup or hold differs from sign-off's
+       by more than 1 ps.
+   * - ``<level>_vt_mix.rst``
+     - Vt mix of the level before and after Vt recovery, with the leakage at TT and the worst setup and hold slack
+
+The project's own SDC in ``constraints/`` sources the sign-off tool's procedures for the mean clock arrival, so it
+reads only where that tool is installed. It is not copied into the hand-off.
+
+In run r15 ``make handoff`` streamed both GDS files again from their unchanged DEF. Sign-off had read the GDS that the
+build wrote before that.
+
+Outline and pins
+----------------
+
+The figures below are read from the abstracts of run r15. ``smp_top`` obstructs every layer from M1 to M9 over its whole
+outline, so no chip wire can cross it. Its signals enter only at the west edge and its supply only at the bumps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - Item
+     - ``smp_top``
+     - ``smp_tile``
+   * - Outline
+     - 695.974 x 319.410 um (2.18:1, 222,301.1 um\ :sup:`2`)
+     - 77.000 x 92.880 um (7,151.76 um\ :sup:`2`)
+   * - Signal pins
+     - 1,177 on the west edge, alternating M4 (589) and M6 (588) at a step of 0.106 um, between y = 96.8 and
+       222.6 um
+     - 213 on the south edge, on M5, at least six tracks (0.288 um) apart
+   * - Clock pin
+     - ``clk`` on M4 at y = 167.628 um
+     - ``clk`` on M5 at the middle of the edge, x = 38.508 um
+   * - Supply pins
+     - ``VDD`` and ``VSS`` on M9, under the bumps
+     - ``VDD`` and ``VSS`` on the M6 straps, 17 of each at a pitch of 5.4 um
+   * - Signal routing
+     - M2 to M7, clock nets from M4. M8 and M9 carry power only.
+     - M2 to M6, clock nets from M4
+   * - Obstruction
+     - M1 to M9 over the whole outline
+     - M1 to M6, all but about 1 um at the west, east and north edges
+   * - Placement
+     -
+     - ``u_tile_0`` to ``u_tile_7`` upright above the spine, ``u_tile_8`` to ``u_tile_15`` mirrored (MX) below it, all
+       pins facing the spine
+
+The ports of ``smp_top`` lie within the height of the spine, in this order from north to south. An empty slot separates
+the groups. The halves of the weight bus sit on the side of the spine that they feed, so your weight bus must reach the
+whole band.
+
+.. list-table:: West edge of ``smp_top``, run r15
+   :header-rows: 1
+   :widths: 46 26 28
+
+   * - Ports
+     - y (um)
+     - Feeds
+   * - ``wgt_data[0]`` to ``wgt_data[511]``
+     - 222.588 to 168.144
+     - Upper tiles
+   * - ``wgt_valid``, ``wgt_ready``
+     - 167.952, 167.868
+     -
+   * - ``clk``, ``rst_n``, ``scan_en``
+     - 167.628 to 167.436
+     -
+   * - ``scan_in[7:0]``, ``scan_out[7:0]``
+     - 167.312 to 165.708
+     -
+   * - ``req_valid``, ``req_ready``, ``req_data``
+     - 165.516 to 158.608
+     -
+   * - ``tok_valid``, ``tok_ready``, ``tok_data``
+     - 158.352 to 151.452
+     -
+   * - ``wgt_data[512]`` to ``wgt_data[1023]``
+     - 151.260 to 96.848
+     - Lower tiles
+
+Power
+-----
+
+The block has one supply pair, ``VDD`` and ``VSS``, and no other power domain. Power enters from a bump array on M9, one
+``VDD`` and one ``VSS`` bump every 50 um in each direction, each a 16 um pad. The ``VSS`` array sits half a pitch off
+the ``VDD`` array in both directions, and both are centred on the die. Four M9 straps of 2 um, 3 um apart, run under
+each column of a rail's pads, and the pieces of them inside each pad are the block's supply pins (392 for ``VDD``, 336
+for ``VSS`` in trial r16). Until run r15 the straps were three of 3.6 um, with 294 and 252 pins.
+
+.. list-table:: Bump pads, run r15
+   :header-rows: 1
+   :widths: 14 18 34 34
+
+   * - Rail
+     - Pads
+     - Centre x (um)
+     - Centre y (um)
+   * - ``VDD``
+     - 98 (14 x 7)
+     - 10.487 + 50 i, i = 0 to 13
+     - 9.705 + 50 j, j = 0 to 6
+   * - ``VSS``
+     - 84 (14 x 6)
+     - 35.487 + 50 i, i = 0 to 13
+     - 34.705 + 50 j, j = 0 to 5
+
+Below M9 the grid has a horizontal M8 mesh (2 um straps, one pair every 6 um), M7 straps that land on the tiles' M6
+straps, M5 and M6 straps over the spine, and M1 and M2 rails. The specification (section Targets) allows a static drop
+of 2% per rail, which is shared out as 1.6% for the top and 0.4% inside the tile, since the two drops add (section
+Floorplan). The analysis feeds each rail only at its pads, so the drop in the package and in the bumps themselves is
+not in these figures and is yours to budget.
+
+.. list-table:: Static IR drop and power (estimates)
+   :header-rows: 1
+   :widths: 20 14 36 30
+
+   * - Level
+     - Share
+     - Drop
+     - Power at TT
+   * - ``smp_top``
+     - 1.6%
+     - ``VDD`` 0.627%, ``VSS`` 1.029% (run r15)
+     - 178.55 mW (run r15)
+   * - ``smp_tile``
+     - 0.4%
+     - 0.21% (run r02)
+     - 7.1752 mW per tile (run r15)
+
+Both powers are sign-off's, on the testbench workload at 1.111 ns. The top's IR analysis loads each tile's supply pins
+with the tile's power from its own run and each SRAM with the 2 mW that the specification gives. Every figure in the
+table is an estimate, because the SRAM has a typical view only.
+
+The IR figures above are run r15's, on its 3.6 um straps. On the 2 um straps the project's own IR run on the placed
+top of trial r16, at the design estimate of 49 mW a tile, gave ``VDD`` 1.39% and ``VSS`` 1.46%, against 1.34% and
+1.40% at 48 mW on the old straps (run r04). Sign-off's IR on the new grid is not measured yet.
+
+Clock
+-----
+
+There is one clock, ``clk``, at 1,111 ps in functional mode and 10 ns in scan shift, on the same pin. Sign-off drives
+every input, ``clk`` included, from a ``BUFx4_ASAP7_75t_R``. Inside the block a trunk runs from the pin to the middle
+of the spine and branches in balanced pairs to the eight tile columns. Each branch feeds the clock pins of an upper and
+a lower tile, each through a buffer of its own beside the pin, and the top's registers of that column. The top's
+registers are clocked at the arrival of the tile registers, which is the tile pin's arrival plus the tile's own
+insertion delay from its view.
+
+.. list-table:: Mean clock arrival at the registers, from the views of run r15
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Corner
+     - ``smp_top``, from ``clk``
+     - ``smp_tile``, from its ``clk``
+   * - slow (SS)
+     - 871.8 ps
+     - 238.8 ps
+   * - typical (TT)
+     - 670.8 ps
+     - 176.8 ps
+   * - fast (FF)
+     - 554.5 ps
+     - 141.4 ps
+
+.. list-table:: Clock results of ``smp_top``, run r15
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Check
+     - Limit
+     - Result
+   * - Port registers from the mean arrival
+     - 55.5 ps at every corner
+     - 37.8 ps at SS, 34.3 ps at TT, 31.4 ps at FF
+   * - Clock slew at TT
+     - 60 ps
+     - 26.4 ps, 0 of 6,869 pins over
+
+Every port budget counts from the clock as it reaches the block's registers, not from ``clk``. The procedure that the SDC
+sources takes the latency of every register clock pin at each corner (midway between early and late, with the tiles and
+SRAMs left out) and their mean. It then names as reference pin (``-reference_pin``) the register whose rising edge lies
+nearest that mean at every corner. An input budget of 450 ps thus gives your logic 450 ps after the edge reaches that
+register, which is about 871.8 ps after it reaches ``clk`` at SS in run r15. To use the budgets as they stand, balance
+your tree so that your registers on each interface see the edge at the block's mean arrival, which means that you treat
+``clk`` as a sink with the insertion delay of the table at each corner. Any skew that your tree leaves against that
+mean comes out of the budget.
+
+Each SRAM pair has a clock leaf buffer of its own between its two clock pins. After routing, the flow moves the Vt of
+the clock cells that serve a pair alone until the pair lies within 10 ps of the register mean at SS and FF. On the
+routed top of trial r16 that took the pairs from 15 ps before to 37 ps after the mean to within 12.4 ps. The arrival
+and skew figures above are run r15's.
+
+Port budgets
+------------
+
+A budget is the part of the period that lies outside the block, on inputs (``set_input_delay -max``) and on outputs
+(``set_output_delay -max``). The minimum is 0 ps on every port, so hold is checked with data that changes at the
+reference edge. Every input is driven by ``BUFx4_ASAP7_75t_R`` and every output loads 10 fF. Both modes have 35 ps of
+setup and 10 ps of hold uncertainty and derates of 5% early and late (10% on the SRAMs). No pin of the top may have
+more than 320 ps of slew.
+
+.. list-table:: ``smp_top`` budgets outside the block
+   :header-rows: 1
+   :widths: 40 12 24 24
+
+   * - Ports
+     - Dir
+     - func (1,111 ps)
+     - shift (10 ns)
+   * - ``wgt_valid``, ``wgt_data``
+     - in
+     - 450 ps
+     - 5,000 ps
+   * - ``wgt_ready``
+     - out
+     - 450 ps
+     - 5,000 ps
+   * - ``req_valid``, ``req_data``
+     - in
+     - 500 ps
+     - 5,000 ps
+   * - ``req_ready``
+     - out
+     - 500 ps
+     - 5,000 ps
+   * - ``tok_ready``
+     - in
+     - 560 ps
+     - 5,000 ps
+   * - ``tok_valid``, ``tok_data``
+     - out
+     - 560 ps
+     - 5,000 ps
+   * - ``rst_n``, ``scan_in``
+     - in
+     - 555.5 ps
+     - 5,000 ps
+   * - ``scan_en``
+     - in
+     - held low
+     - 5,000 ps
+   * - ``scan_out``
+     - out
+     - 555.5 ps
+     - 5,000 ps
+
+The weight, request and token budgets are the specification's (section Targets), and every other port gets half the
+period. In functional mode the setup of the paths into the tiles' ``scan_in`` pins is left out (128 endpoints in run
+r15), because they only shift and the tile registers ignore them while ``scan_en`` is low. Their hold is checked. In
+run r15 the worst slack of the top over all paths, both modes and every corner was +12.0 ps of setup at SS and +0.5 ps
+of hold at FF.
+
+The tile's ports all face the spine, and each has 65% of the period outside the tile and 35% inside, counted from the
+tile's own mean arrival.
+
+.. list-table:: ``smp_tile`` budgets outside the tile
+   :header-rows: 1
+   :widths: 52 12 18 18
+
+   * - Ports
+     - Dir
+     - func (1,111 ps)
+     - shift (10 ns)
+   * - ``beat_valid``, ``beat_scale``, ``beat_last``, ``beat_data``, ``act_data``, ``pen_bits``
+     - in
+     - 722.15 ps
+     - 6,500 ps
+   * - ``cfg_valid``, ``cfg_addr``, ``cfg_data``, ``list_clear``, ``cand_row``, ``cand_pop``, ``cand_pop_row``
+     - in
+     - 722.15 ps
+     - 6,500 ps
+   * - ``cand_valid``, ``cand_value``, ``cand_index``, ``post_busy``
+     - out
+     - 722.15 ps
+     - 6,500 ps
+   * - ``rst_n``, ``scan_in``
+     - in
+     - 722.15 ps
+     - 6,500 ps
+   * - ``scan_en``
+     - in
+     - held low
+     - 6,500 ps
+   * - ``scan_out``
+     - out
+     - 722.15 ps
+     - 6,500 ps
+
+In run r15 the tile's worst setup slack was +16.0 ps at SS after Vt recovery and its worst hold slack +10.0 ps at FF.
+
+Reset
+-----
+
+``rst_n`` is synchronous and active low, and ``clk`` must run while it is low. It is registered at the west edge, once
+more in the spine and once more in each tile, so a reset reaches the tile registers three cycles after the port. Every
+clock gate opens while its local reset is asserted, so registers behind a closed gate are reset too. Hold ``scan_en``
+low in functional operation.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Item
+     - Rule or result
+   * - Minimum length of ``rst_n`` low
+     - 8 cycles
+   * - ``wgt_ready``, ``req_ready``, ``tok_valid``
+     - Low from the first edge that samples ``rst_n`` low until at least two cycles after it rises
+   * - ``req_ready``
+     - High within 8 cycles after ``rst_n`` rises. In the four-state simulation of run r15 (8 cycles of reset, idle
+       inputs) it rose at the fourth edge after ``rst_n`` rose.
+   * - ``wgt_ready``
+     - High only after a START has been taken
+   * - Tile alone
+     - The tile registers ``rst_n`` once, so its first input after a reset comes in the second cycle after ``rst_n``
+       rises
+
+A reset clears every valid flag, every pending packet, the candidate lists and the output buffer. The SRAM contents
+are not reset, so you must send a CONFIG packet, and ACT packets that cover the hidden size, for each row before the
+first START. Neither stream carries framing, so the feeder and the scheduler must share the block's reset and restart
+at a row-pair boundary. The interface specification (section Reset) gives the full rules.
+
+Scan
+----
+
+Every register is a ``SDFHx1_ASAP7_75t_R`` scan flop, whose only output is QN, so each chain inverts at every flop.
+The clock gates are ``ICGx1`` cells with their test enable on ``scan_en``. Shift runs at 10 ns with ``scan_en`` high.
+Each level has eight chains, from ``scan_in[i]`` to ``scan_out[i]``.
+
+In the tile the flops are sorted by height into eight bands of equal count, chain 0 at the bottom, and each band is
+threaded west to east. The scan inputs are grouped at the west end of the tile's edge and the scan outputs at the east
+end.
+
+At the top, chain i runs through the top's own band i, then through chain i of every tile, column by column from the
+east with the lower tile first (``u_tile_15``, ``u_tile_7``, ``u_tile_14``, ``u_tile_6`` and so on to ``u_tile_0``). A
+lockup latch (``DLLx1``) follows each tile, because the tile's registers are clocked later than the next ones, and
+holds its bit for half a cycle without adding a shift cycle. The last latch opens only at the falling edge, so a
+rising-edge scan register beside the port (``scan_tail_i``) drives ``scan_out[i]`` and adds one cycle.
+
+.. list-table:: Chains of ``smp_top``, from the scan shift simulation of run r15
+   :header-rows: 1
+   :widths: 10 16 18 12 20 24
+
+   * - Chain
+     - Top flops
+     - Flops per tile
+     - Tail
+     - Shift cycles
+     - ``scan_out`` against ``scan_in``
+   * - 0
+     - 841
+     - 499
+     - 1
+     - 8,826
+     - true
+   * - 1
+     - 842
+     - 499
+     - 1
+     - 8,827
+     - inverted
+   * - 2
+     - 841
+     - 499
+     - 1
+     - 8,826
+     - true
+   * - 3
+     - 842
+     - 500
+     - 1
+     - 8,843
+     - inverted
+   * - 4
+     - 842
+     - 499
+     - 1
+     - 8,827
+     - inverted
+   * - 5
+     - 841
+     - 499
+     - 1
+     - 8,826
+     - true
+   * - 6
+     - 842
+     - 499
+     - 1
+     - 8,827
+     - inverted
+   * - 7
+     - 842
+     - 500
+     - 1
+     - 8,843
+     - inverted
+
+Each chain also holds 16 lockup latches. With the tile's final netlist in every tile, the eight chains hold 70,645
+flops and 128 latches. The tile alone has 3,994 flops in chains of 499, with 500 in chains 3 and 7 (run r15), and
+each of its chains inverts where its length is odd. A full load of the top takes 8,843 shift cycles, 88.43 us at
+10 ns.
+
+``scan_en`` is not registered. It runs to the scan enable of every flop, the test enable of every clock gate and the
+``scan_en`` pin of every tile, so it must settle within one 10 ns shift cycle. The layout flow therefore gives paths
+from ``scan_en`` nine functional periods in functional mode, which lets it repair the shift paths for hold at
+1.111 ns. That exception rests on the shift mode, which leaves ``scan_en`` free and times its tree with its port budget
+at the 10 ns shift clock at both levels (5,000 ps at the top, 6,500 ps at the tile). Timed so on run r15's databases,
+``scan_en`` has +2,252.3 ps of setup at SS and +28.8 ps of hold at FF in the tile, and +2,404.2 ps (at
+``u_tile_15/scan_en``) and +65.3 ps in the top, through the tiles' views. You must hold ``scan_en`` low in functional
+operation and give it the budget above in shift.
+
+Tile timing views
+-----------------
+
+The tile's views are written from the routed tile by ``write_timing_model``, which times the tile without the SDC's 5%
+derates, so the views carry no derate. They also assume a sharp clock edge at the tile's clock pin. The top's own views
+come from the same step and carry no derate either, so your chip timing must add its own margin at the block's ports.
+
+The project covers the tile views in three ways. The top's layout flow adds 12 ps of setup uncertainty at the tile
+clock pins, because in run r08 the flat timing read the worst path into a tile 9.7 ps slower with the 5% late derate.
+Each tile clock pin has a clock buffer of its own beside the pin, because the views assume an ideal edge there. And
+``make signoff`` times the whole hierarchy flat: the routed top with each of its sixteen tiles replaced by the tile's
+netlist and extracted wires, each tile's clock tree hanging on the top's tree, one OpenSTA session per mode and
+corner. Sign-off's
+own timing of the top reads the views as they are.
+
+.. list-table:: Timing of ``smp_top`` through the tile views and flat, run r15
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Check
+     - Sign-off, tile views
+     - Flat timing
+   * - Setup at SS, functional mode
+     - +12.0 ps (worst of both modes)
+     - +6.3 ps
+   * - Hold at FF, functional mode
+     - +0.5 ps (worst of both modes)
+     - +0.5 ps
+   * - Setup at SS, shift mode
+     -
+     - +4,364.0 ps
+   * - Hold at FF, shift mode
+     -
+     - +4.7 ps
+
+The flat run timed 149,497 endpoints. If you time the chip with the top's netlist and the tile's views, expect the
+views to read setup about 6 ps kinder than the flat result. To time through the tiles yourself, read the top's SPEF
+first and then the tile's SPEF into every tile instance, because a net read at the top replaces what a tile has added
+to it.
+
+Vt mix
+------
+
+The specification (section Targets) allows at most 25% SLVT cells and asks for at least 35% RVT cells at each level
+after Vt recovery, with setup and hold still met. Vt recovery moves cells outside the clock tree to RVT, or from SLVT
+to LVT, where the paths through them keep 15 ps of setup slack at SS. The three Vt of a cell share one layout, so no
+wire changes.
+
+.. list-table:: Vt mix, run r15
+   :header-rows: 1
+   :widths: 28 14 14 14 30
+
+   * - Level
+     - SLVT
+     - LVT
+     - RVT
+     - Leakage at TT
+   * - ``smp_tile``
+     - 0.60%
+     - 15.79%
+     - 83.61%
+     - 0.0113 mW
+   * - ``smp_top`` before recovery
+     - 13.4%
+     -
+     - 68.5%
+     -
+   * - ``smp_top`` (51,837 cells)
+     - 0.90%
+     - 9.8%
+     - 89.30%
+     - 1.3082 mW
+
+On run r15's databases the Vt-mix report of ``make handoff`` gives 0.0791 mW of leakage at TT for the tile before
+recovery (24.8% SLVT, 65.9% RVT) and 0.0798 mW for the top's own cells (13.4% SLVT, 68.5% RVT), and 0.0113 mW and
+0.0192 mW after it. The top's figure counts its own cells alone, with the tiles and SRAMs left out, so the whole block
+draws the top's own leakage, sixteen times the tile's and the SRAMs': 2.634 mW before and 1.489 mW after recovery
+(estimates, since the SRAM view is typical only).
+
+Known limits
+------------
+
+These margins are thin or are not yet checked on the current commit:
+
+- The figures of this guide come from run r15, which signed off commit 7e5b0dd, and from trial r16, which is no
+  sign-off run. The current commit's clean ``make signoff`` has not run.
+- The last hold fixes are a buffer ECO on the routed top, ahead of the Vt stage. In trial r16 it was not yet seen to
+  finish, so the top's hold margin at FF on the current commit is not measured. In run r15 it was +0.5 ps, on a scan
+  hop mended by a clock leaf buffer's Vt.
+- The worst data slew at SS was 312.9 ps against the limit of 320 ps in run r15, at ``u_wgt_in/_1981_/A``.
+- DRC ran on the 448 windows of 2,240 that the tool draws, with no marker there, and not on the whole die.
+- One SRAM pair stays 12.4 ps from the register mean after its Vt tuning, outside the 10 ps window.
+- Power and IR drop rest on the SRAM's typical-only view and are estimates.
+- The timing views carry no derate and assume a sharp clock edge, as described above.
+- Three compare points of the ``rtl`` check (``u_sampler.u_multiplier.digits[21..23]``) rest on random cycles.
+- The two control mutants of the top that no test catches are proved equivalent at their readers with SymbiYosys,
+  but that the readers respect the valid and done qualifiers of those proofs is argued from the RTL.

@@ -1,0 +1,121 @@
+Run r16: closure at the cause, trial on run r15's tree
+=====================================================
+
+Run r16 continued a copy of run r15's build tree (commit 7e5b0dd) with the changes of commits 36e1a26 and 06a156a:
+the top from its power grid on, the tile as r15 left it. It is a trial, not a sign-off run. Its purpose was to judge
+the new grid, the SRAM clock leaves, the scan-hop buffers and the hold ECO before a clean ``make signoff``. The top's
+sign-off was not run on it. Every figure here is the flow's own unless it names ``signoff``.
+
+Constraints and checks on run r15's databases
+---------------------------------------------
+
+With ``scan_en`` left free in ``shift.sdc``, ``signoff run --only timing`` passed at both levels on r15's databases,
+with the same worst slacks as r15 (tile +16.0 ps setup, +10.0 ps hold; top +12.0 ps, +0.5 ps). The plain hand-off SDC
+of each level, mode and corner, read by ``scripts/check_plain_sdc.py`` in a fresh OpenSTA session with the hand-off
+netlist, Liberty and SPEF alone, gave sign-off's worst setup and hold to 0.000 ps in all eight cases, and the
+scan-enable slack:
+
+.. list-table:: Scan-enable slack on run r15's databases (shift mode, 10 ns)
+   :header-rows: 1
+
+   * - Level
+     - Setup at SS
+     - Hold at FF
+   * - ``smp_tile``
+     - +2,252.3 ps (``g_row[0].g_column[0].u_dot/pair_q[13]`` SE)
+     - +28.8 ps (``g_list[1].u_list/entry[349]`` SE)
+   * - ``smp_top``
+     - +2,404.2 ps (``u_tile_15/scan_en``)
+     - +65.3 ps (``u_wgt_in/g_west[6].column_data[34]`` SE)
+
+``signoff run signoff/smp_tile.toml --release`` on r15's tile passed every check but ``record``, whose figures no
+longer match ``runs/signoff.csv`` (20,248 timed endpoints against 16,198 recorded, since shift mode now times the SE
+pins, and one exception against two); a ``--record`` run writes them anew. Coverage and mutants passed the release bars
+without the tile's extra bench. ``check_placed.py`` failed on r15's routed top, as it should, with
+``routing/supply_width_M9: 84 supply shapes on M9, widest 3.600 um, at most 2.0``. ``make formal-mutants`` proved both
+control survivors equivalent at their readers and failed on each control mutant (6 passed, 90 s).
+
+Power grid
+----------
+
+pdngen dropped every other M9 strap with 1.5 um gaps (42 straps a rail kept of 70), so the grid has four 2 um straps
+a rail under each bump column, 3 um apart: 56 straps a rail and 392 ``VDD`` and 336 ``VSS`` supply pins (r15: three of
+3.6 um, 294 and 252). The project's own IR run on the placed top, at its design estimate of 49 mW a tile, gave
+``VDD`` 1.39% (``u_tile_12``) and ``VSS`` 1.46% (``u_tile_14``), against 1.34% and 1.40% at 48 mW on the 3.6 um straps
+of run r04. The bump feeds for sign-off (``signoff/smp_top.sources.toml``) were written again from this placement.
+
+Clock tree and global route
+---------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - r15
+     - r16
+   * - Scan-hop buffers
+     -
+     - 4,057 of 6,698 bare hops cross clock leaves
+   * - Hold buffers after the tree
+     - 569 repair, 1,327 mend
+     - 148 repair, 1,135 mend
+   * - Setup after the tree
+     - -21.6 ps
+     - -3.6 ps
+   * - Global route before repair
+     - setup -414.3 ps, hold -13.9 ps, 359 slews
+     - setup -360.2 ps, hold -11.1 ps, 373 slews
+   * - Global route after repair
+     - setup -3.2 ps, hold +15.0 ps, 644 hold buffers, 35 min
+     - setup -18.2 ps, hold +15.0 ps, 1,828 hold buffers, 38 min
+   * - Detailed route
+     - 62 min, 0 violations
+     - 70 min, 0 violations
+
+Each SRAM pair's leaf buffer sits between its clock pins, fed from the nearest column's delay root 42.6 to 92.3 um
+away. The global route kept no overflow.
+
+Routed top
+----------
+
+On the routed top before any ECO the flow read setup -36.9 ps (``u_bitmap/u_sram_r0_b3`` ``we_in``) and hold -12.9 ps
+at FF (``u_bitmap/u_sram_r1_b1`` ``wd_in[30]``, from a gated register that the tree clocks 54 ps before the mean), with
+159 endpoints under 12 ps of hold (r15: -28.1 ps and -1.9 ps before its Vt stage).
+
+.. list-table:: SRAM clock pins against the register mean after routing, ps
+   :header-rows: 1
+
+   * - Run
+     - SS
+     - FF
+   * - r15 (one leaf buffer an SRAM, fed from a register leaf's feed)
+     - -13.5 to +19.1
+     - -2.6 to +14.5
+   * - r16, pair leaves as balanced on placement parasitics
+     - -15.4 to +37.0
+     - -16.7 to +6.1
+   * - r16, after the Vt tuning of ``sram_clock.tcl`` (means of each pair)
+     - -2.5 to +12.0
+     - -12.4 to -1.7
+
+The pair leaves alone did not cure the routed drift: the feed wires of up to 92 um still moved on routing. The Vt
+tuning on the routed wires, in eight rounds, brought each pair within 12.4 ps, and on this database took setup from
+-36.9 to -25.3 ps and hold from -12.9 to -7.2 ps (148 endpoints under 12 ps).
+
+Hold ECO
+--------
+
+The first form of the ECO ran in the detailed route's own session after its passes. It missed 30 of its 159 buffers,
+which the resizer had named inside their modules, so these stayed unplaced. Its second detailed route, with every net's
+guides, worked through the whole die at the pace of the first (4,320 violations after its first pass, 3,508 halfway
+through its second, 52 minutes in), and was stopped.
+
+The ECO then moved to the fill stage. Given only the changed nets' guides, so as to keep every other wire, the router
+found 1,877 violations after its first pass, 599 after its second and 584 after its third, and was stopped: it could
+move no other net out of the way of the 189 new buffers. The ECO now routes with every net's guides.
+
+What was not run
+----------------
+
+The trial's top was not signed off, and its fill, Vt stage and final report are recorded below only where they ran.
+Run r15's sign-off stands for commit 7e5b0dd; the commits since then need a clean ``make signoff`` with ``--release``.

@@ -9,15 +9,19 @@ of one hardened tile (`smp_tile`) around a top level (`smp_top`) with ten SRAMs,
 
 The routed tile of run r15 is in `runs/smp_tile_layout.png`, the placed top in `runs/smp_top_placed.png`.
 
-The design is **signed off**. Run r15, `make signoff` from a clean clone of commit 7e5b0dd with an empty `build/`
-folder (`runs/r15_make_signoff.rst`), built both levels to GDS in 243 minutes at 8 threads and gave SIGNOFF PASS for
-`smp_tile` (26 checks) and for `smp_top` (29 checks), and every own check passed: flat timing of the whole hierarchy,
-scan shift through every chain of both levels, the four-state reset simulation, utilization, channels and pins, and the
-Vt mix. `runs/signoff.csv` was recorded by that run. Its figures equal those of trial r14b, which had continued r12's
-build tree: the tile's databases are byte-identical to run r12's, and the top's up to its clock tree to run r14's.
+Run r15, `make signoff` from a clean clone of commit 7e5b0dd with an empty `build/` folder
+(`runs/r15_make_signoff.rst`), signed that commit off: SIGNOFF PASS for `smp_tile` (26 checks) and for `smp_top` (29
+checks), and every own check passed, in 243 minutes at 8 threads. `runs/signoff.csv` holds that run's figures.
 
-The margins are thin in places: hold +0.5 ps at FF on one scan hop, data slew 312.9 ps against 320 ps, and DRC ran on
-the 448 windows of 2,240 that the tool draws. Power and IR drop rest on the SRAM's typical-only view and are estimates.
+**The current commit is not signed off.** The commits since 7e5b0dd take the closure items at their cause and change the
+top's flow: shift mode now times `scan_en` at both levels, the M9 straps are 2 um wide (the kit's limit) with a check
+that holds them there, each SRAM pair has a clock leaf of its own that is tuned by Vt on the routed wires, bare scan
+hops across clock leaves get a buffer after the tree, the last hold fixes are a buffer ECO on the routed top in place
+of a clock cell's Vt, the two surviving control mutants are proved equivalent at their readers, and `make handoff`
+writes plain SDC and a Vt-mix report. The locked limits now include the outline goals. Trial r16
+(`runs/r16_closure_trial.rst`) ran these changes on a copy of r15's tree up to the routed top and its ECO; its figures
+are the flow's own, not sign-off's. A clean `make signoff` with `--release` of this commit has not run yet, so release
+1.0 is not declared.
 
 RTL freeze is declared. The die outline is 695.974 x 319.410 um (2.18:1, 222,301.1 um2), derived in `doc/plan.rst`.
 
@@ -28,7 +32,7 @@ RTL freeze is declared. The die outline is 695.974 x 319.410 um (2.18:1, 222,301
 | Testbench on RTL, both levels | every run passes | 12 of 12 runs pass, 7 s | closed | `make bench`, commit cb02f79 |
 | Coverage, top | 90% lines and branches | 99.4% lines, 99.2% branches | closed | signoff, run r15 (commit 7e5b0dd) |
 | Coverage, tile | 90% lines and branches | 98.6% lines, 97.8% branches | closed | signoff, run r15 (commit 7e5b0dd) |
-| Mutants, top | 26 of 30, 14 of 20 control | 30 of 30, 18 of 20 (the two control survivors and their reasons in `doc/verification.rst`) | closed | `signoff run --only mutants` on the tests of commit 33a91f6 |
+| Mutants, top | 26 of 30, 14 of 20 control | 30 of 30, 18 of 20; the two control survivors are proved equivalent at their readers, each proof failing on a control mutant (6 of 6 in 90 s, `doc/verification.rst`) | closed | `signoff run --only mutants` on the tests of commit 33a91f6; `make formal-mutants`, commit 07c74f3 |
 | Mutants, tile | 26 of 30, 14 of 20 control | 27 of 30, 17 of 20 with the tile bench; 26 of 30 (86.7%) and 17 of 20 (85.0%) by the design bench alone, which binds at a release, since the last row pair of `scales` catches the leading-zero and two's complement faults of the sum's rounding | closed | `signoff run --only mutants` on the tests of commit 363ccda |
 | Throughput overhead (`group_cycles - H/2`) | at most 1 | 1 (129 cycles at H = 256) | closed | bench workload, commit cb02f79 |
 | Latency, last beat to second token | at most 360 cycles | 197 (worst run) | closed | bench, commit cb02f79 |
@@ -39,6 +43,10 @@ RTL freeze is declared. The die outline is 695.974 x 319.410 um (2.18:1, 222,301
 | Tile utilization | 62% | 61.9% (outline from area) | closed | run r03 |
 | Tile channels | at most 12 um | 9.976 to 10.024 um | closed | run r03 |
 | Die outline | about 2.2:1 | 695.974 x 319.410 um (2.18:1) | closed | run r03 |
+| Outline goals (`die_area_um2`) | tile at most 7,152 um2, top at most 222,302 um2 | tile 7,151.8 um2 (signoff `goals` passes at `--release`); top 222,301.1 um2 by its outline, not yet through signoff | closed (tile), open (top) | tile: `signoff --release` on run r15's tile, run r16 |
+| Scan enable timed at sign-off | shift mode, 10 ns, with its port budget | `scan_en` free in both `shift.sdc`; on r15's databases tile setup +2,252.3 ps, hold +28.8 ps, top setup +2,404.2 ps, hold +65.3 ps; signoff timing passes at both levels | closed on r15's databases | `signoff --only timing` and `check_plain_sdc.py`, run r16 |
+| M8 and M9 supply shapes | at most 2 um (the kit's M9.W.5 and M8's maximum width) | 2.000 um on the new grid (56 M9 straps a rail); `check_placed.py` fails on r15's grid (3.600 um) | closed in the flow, open until the clean run | run r16 |
+| SRAM clock pins after routing | each pair on a leaf of its own, at the register mean | pair leaves in the channel between the pins; routed before tuning -15.4 to +37.0 ps at SS, -16.7 to +6.1 ps at FF (r15: -13.5 to +19.1, -2.6 to +14.5); pair means after the Vt tuning within 12.4 ps at both corners | open (the window of 10 ps is missed by one pair) | flow, run r16 |
 | Static IR drop, top share | 1.6% per rail | VDD 0.627%, VSS 1.029% at the bumps, each tile at the power of its own run (estimate: the SRAM has a typical view only) | closed | signoff ir, run r15 (commit 7e5b0dd) |
 | Tile setup and hold, routed, every mode and corner | no negative slack | setup +16.0 ps (SS) after Vt recovery, hold +10.0 ps (FF) | closed | `make signoff`, run r15 (commit 7e5b0dd) |
 | Tile clock | slew at most 60 ps at TT, port registers within 55 ps | 28.3 ps, 16.5 ps | closed (tile) | signoff, run r02 |
@@ -58,8 +66,8 @@ RTL freeze is declared. The die outline is 695.974 x 319.410 um (2.18:1, 222,301
 | Top utilization, pins, supply layers, chains (`check_placed.py`) | the plan's | 54 of 54 items pass on the final top, 28 of 28 on the final tile | closed | own check, run r15 (commit 7e5b0dd) |
 | Flat timing of the hierarchy | no negative slack | func SS setup +6.3 ps, func FF hold +0.5 ps, shift +23.8 ps and +4.7 ps of hold, 149,497 endpoints | closed | own check, run r15 (commit 7e5b0dd) |
 | Four-state reset simulation | no control output unknown | tile and top pass | closed | own check, run r15 (commit 7e5b0dd) |
-| `make signoff` from a clean checkout | every level and own check passes | SIGNOFF PASS at both levels, every own check passes, exit 0, 243 minutes (r10 at 6d00fe5: top SIGNOFF FAIL) | closed | run r15 (commit 7e5b0dd), `runs/signoff.csv` recorded from it |
-| Hand-off views of both levels | GDS, LEF, Liberty, netlist, SPEF, SDC by make | written to `build/handoff/` by `make handoff` (commit 22c7ed7) from run r15's tree: the views one corner a session, with slew-indexed checks; the top's mean clock arrival in its views 871.8, 670.8 and 554.5 ps at SS, TT and FF, as in sign-off | closed on the build tree | run r15 |
+| `make signoff` from a clean checkout | every level and own check passes | SIGNOFF PASS at both levels, every own check passes, exit 0, 243 minutes (r10 at 6d00fe5: top SIGNOFF FAIL) | closed for commit 7e5b0dd; not run for the current commit, nor with `--release` | run r15 (commit 7e5b0dd), `runs/signoff.csv` recorded from it |
+| Hand-off views of both levels | GDS, LEF, Liberty, netlist, SPEF, plain SDC, Vt-mix report by make | written to `build/handoff/` by `make handoff` (commit 22c7ed7) from run r15's tree: the views one corner a session, with slew-indexed checks; the top's mean clock arrival in its views 871.8, 670.8 and 554.5 ps at SS, TT and FF, as in sign-off. The plain SDC of each level, mode and corner gave sign-off's worst setup and hold to 0.000 ps in 8 of 8 cases on r15's databases; Vt-mix report tile 0.0791 to 0.0113 mW, top's own cells 0.0798 to 0.0192 mW at TT | closed on r15's tree; open for the current commit | run r15; plain SDC and Vt report run r16 |
 
 Estimates that rest on the typical-only SRAM view or on the placed tile's views are marked as such in the run records.
 Coverage runs in CI from the freeze on.
@@ -69,23 +77,27 @@ Known weaknesses, besides the open rows above:
 - The tile's timing views carry no derate and assume a sharp clock edge at the tile's clock pin. The top's layout flow
   adds 12 ps of setup margin at the tile clock pins, and the flat timing checks both, but sign-off's top timing reads
   the views as given.
-- The balance drove eight tile clock pins through `HB1xp67` delay cells, at about 118 ps of slew at SS. Commit 49ec2fa
-  gives each tile clock pin a buffer of its own; in run r14 the flat reference arrival lay 5.3 ps after sign-off's.
 - Hold repair stalled on single endpoints after the tree (run r10: 24 minutes in one repair), and a mend puts one hold
-  buffer ahead of each endpoint left under the margin. On the global routes each mend insertion reroutes its nets
-  (about 2.2 s a buffer), so there the flow's repair goes first and the mend takes what is left in at most two rounds;
-  in run r14 the repair left nothing. Its hold repair at global route still took 20 of the step's 38 minutes.
-- The top's hold at FF is +0.5 ps in sign-off and in flat timing, on a scan hop with no cell between its registers,
-  which the Vt stage mended by one clock leaf buffer's Vt. The routed database has no hold buffer ECO.
-- The SRAM clock pins hang on leaf-buffer feed nets over up to 120 um of wire, and on the global routes they came 15 to
-  35 ps after the register mean at FF (0 to 12 ps by the tree's estimate), which the hold repair at global route pays for.
+  buffer ahead of each endpoint left under the margin. In run r16 the global route's hold repair added 1,828 buffers
+  (r15: 644).
+- The hold ECO on the routed top needs a detailed route with every net's guides, which in trial r16 worked at the pace
+  of a full route; with only the changed nets' guides the router stalled at about 580 violations. The ECO has not yet
+  been seen to finish, and it runs ahead of the Vt stage, whose setup fixes can take some of its hold margin back.
+- On r16's routed top the worst hold at FF before the ECO was an SRAM write-data input (-12.9 ps, -7.2 ps after the
+  SRAM clock tuning), launched from a gated register that the tree clocks 54 ps before the mean, and the worst setup
+  an SRAM write enable (-36.9 ps, -25.3 ps after the tuning), which the Vt stage has to mend.
+- The scan-hop buffers add 4,057 cells to the top, one on every bare hop across two clock leaves, whether or not the
+  hop would miss hold.
 - Three of the `rtl` check's 24,332 compare points (`u_sampler.u_multiplier.digits[21..23]`) rest on random cycles.
-- The top's mutants leave two control survivors (`smp_clock_gate`, `smp_serial_mul`) that change no output by reading
-  of the RTL, which no tool has proved. A candidate list that keeps its valid bits through a reset is caught by the
-  tile bench alone, since every START clears the lists before the top reads them.
-- DRC runs on the windows that the tool draws (448 of 2,240). A repair on the routed database is not part of the flow:
-  its trial in run r09 did not diverge but was stopped in its second router iteration.
-- The M9 straps are 3.6 um wide, which passes the deck but not the 2 um of the rule's text.
+- The mutant proofs compare the multiplier's outputs only while valid, and the serial multiplier's result only while
+  done or settled, so that the readers respect those qualifiers is argued from the RTL. The read check of mutant 108
+  holds `scan_en` low and starts from reset, and its link to the multiplier proof is reasoning, not a tool run. A
+  candidate list that keeps its valid bits through a reset is caught by the tile bench alone, which does not count at
+  a release; the design bench alone meets the tile's mutant bars.
+- DRC runs on the windows that the tool draws (448 of 2,240).
+- The deck implements the kit's 2 um limit on M9 as two sizings of -1 um, so it flags only M9 wider than 4 um; the
+  project's `check_placed.py` holds M8 and M9 supply shapes to 2 um instead. pdngen drops an M9 strap closer than
+  about 3 um to the next, so a bump column has 8 um of M9 (r15: 10.8 um).
 
 ## Layout of the repository
 
@@ -111,11 +123,12 @@ You need the machine's `signoff` command (the project's sign-off), OpenROAD-flow
 | `make model-test` | Reference model tests |
 | `make bench` | `signoff` lock, design and bench at both levels |
 | `make mutants`, `make coverage` | `signoff` mutants and coverage at both levels |
+| `make formal-mutants` | Equivalence proofs of the top's two surviving control mutants, each beside a control mutant that must fail |
 | `make tile-place`, `make top-place` | Flow of a level to detailed placement (also `-synth`, `-floorplan`, `-cts`, `-route`, `-final`) |
 | `make top-ir` | Static IR drop of the placed top at the bumps |
 | `make early` | `signoff --early` on the placed tile and the synthesized top |
-| `make signoff` | Both levels from a clean checkout to GDS (Vt recovery included), `signoff` at each level, then the own checks: reset simulation, flat timing, scan shift, utilization and channels, Vt mix |
-| `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of both levels in `build/handoff/` |
+| `make signoff` | Both levels from a clean checkout to GDS (the routed top's ECO and Vt recovery included), `signoff --release --record` at each level, then the own checks: reset simulation, mutant proofs, flat timing, scan shift, utilization, channels and strap widths, Vt mix |
+| `make handoff` | GDS, LEF, Liberty, netlist, SPEF, plain SDC per mode and corner (checked against sign-off) and the Vt-mix report of both levels in `build/handoff/` |
 | `make ci` | Everything that continuous integration runs |
 
 The test command of continuous integration is `make ci`, which `.ci/run` calls. Build results go to `build/`.
