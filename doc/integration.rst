@@ -540,9 +540,9 @@ These margins are thin or are not yet checked on the current commit:
 
 - The figures of this guide come from run r15, which signed off commit 7e5b0dd, and from trial r16, which is no
   sign-off run. The current commit's clean ``make signoff`` has not run.
-- The last hold fixes are a buffer ECO on the routed top, ahead of the Vt stage. In trial r16 it was not yet seen to
-  finish, so the top's hold margin at FF on the current commit is not measured. In run r15 it was +0.5 ps, on a scan
-  hop mended by a clock leaf buffer's Vt.
+- The last hold fixes are a buffer ECO on the routed top, ahead of the Vt stage. In trial r16 it left +7.1 ps at FF
+  by the flow's extraction, with 3 endpoints under its 12 ps margin; sign-off has not measured it. In run r15 the
+  margin was +0.5 ps, on a scan hop mended by a clock leaf buffer's Vt.
 - The worst data slew at SS was 312.9 ps against the limit of 320 ps in run r15, at ``u_wgt_in/_1981_/A``.
 - DRC ran on the 448 windows of 2,240 that the tool draws, with no marker there, and not on the whole die.
 - One SRAM pair stays 12.4 ps from the register mean after its Vt tuning, outside the 10 ps window.

@@ -1,5 +1,5 @@
 Run r16: closure at the cause, trial on run r15's tree
-=====================================================
+======================================================
 
 Run r16 continued a copy of run r15's build tree (commit 7e5b0dd) with the changes of commits 36e1a26 and 06a156a:
 the top from its power grid on, the tile as r15 left it. It is a trial, not a sign-off run. Its purpose was to judge
@@ -112,10 +112,65 @@ through its second, 52 minutes in), and was stopped.
 
 The ECO then moved to the fill stage. Given only the changed nets' guides, so as to keep every other wire, the router
 found 1,877 violations after its first pass, 599 after its second and 584 after its third, and was stopped: it could
-move no other net out of the way of the 189 new buffers. The ECO now routes with every net's guides.
+move no other net out of the way of the 189 new buffers. With every net's guides the same round routed clean:
+
+.. code-block:: text
+
+   Hold ECO round 1 after the clock tune: setup WNS -25.3 ps, hold WNS -7.2 ps, 148 endpoints under 12 ps of hold
+   Hold ECO: 189 buffers ahead of 148 endpoints
+       Completing 100% with 1672 violations.      (first pass)
+       Completing 100% with 593 violations.
+       Completing 100% with 577 violations.
+       Completing 100% with 2 violations.
+       Completing 100% with 0 violations.
+   Hold ECO: 336 nets routed again
+   Hold ECO after: setup WNS -26.4 ps, hold WNS 7.1 ps, 3 endpoints under 12 ps of hold
+
+The detailed route took about 45 minutes, most of it in its first two passes over the whole die. Three endpoints stay
+under the 12 ps margin, since 8 ps a buffer overstates a ``BUFx2`` at FF on some of them, and the round does not
+repeat.
+
+Vt stage
+--------
+
+.. code-block:: text
+
+   Vt recovery before: SLVT 13.0%, LVT 17.7%, RVT 69.3% of 53013 cells, setup WNS -26.4 ps, hold WNS 7.1 ps
+   Vt port skew round 1: 1326 port registers, worst u_wgt_in/act_load$_SDFF_PN0_ at +59.8 ps, 1 outside 40.0 ps
+   Vt port skew round 2: 1326 port registers, worst u_wgt_in/g_west\[5\].column_data\[13\]$_DFF_P_ at +35.0 ps, 0 outside 40.0 ps
+   Vt fix round 1: 72 cells faster, 0 slower, 0 clock cells faster, 0 taken back, setup WNS 11.4 ps, hold WNS 7.1 ps, 0 slew violations
+   Vt recovery after: SLVT 0.9%, LVT 10.3%, RVT 88.8% of 53013 cells, setup WNS 11.4 ps, hold WNS 7.1 ps
+
+.. list-table:: Before and after, flow figures after the Vt stage
+   :header-rows: 1
+
+   * - Figure
+     - r15
+     - r16
+   * - Setup at SS
+     - +10.7 ps
+     - +11.4 ps
+   * - Hold at FF
+     - +0.5 ps, with one clock leaf buffer one Vt faster
+     - +7.1 ps, no clock cell moved for hold
+   * - Hold buffers on the routed top
+     - 0
+     - 189 ahead of 148 endpoints
+   * - Cells of the top, Vt mix
+     - 51,837, SLVT 0.9%, RVT 89.3%
+     - 53,013, SLVT 0.9%, RVT 88.8%
+   * - M9 strap width
+     - 3.6 um
+     - 2.0 um
+   * - SRAM pairs from the register mean, routed
+     - -13.5 to +19.1 ps (SS), -2.6 to +14.5 ps (FF), one SRAM each
+     - within 12.4 ps at both corners, a pair each, after the Vt tuning
+
+Hold stays 2.9 ps short of the 10 ps aimed at, on the three endpoints that the ECO's one round left under its margin.
 
 What was not run
 ----------------
 
-The trial's top was not signed off, and its fill, Vt stage and final report are recorded below only where they ran.
+The trial's top was not signed off, and its final report and GDS were still running at the stop. No own check ran on
+its final database.
 Run r15's sign-off stands for commit 7e5b0dd; the commits since then need a clean ``make signoff`` with ``--release``.
