@@ -167,10 +167,13 @@ Vt stage
      - within 12.4 ps at both corners, a pair each, after the Vt tuning
 
 Hold stays 2.9 ps short of the 10 ps aimed at, on the three endpoints that the ECO's one round left under its margin.
+The final report, which reads the parasitics once for both corners, names the worst: the write data of
+``u_bitmap/u_sram_r1_b1`` from the gated register ``u_bitmap/g_row[1].row_word[24]``, at +3.2 ps there, with setup
++11.4 ps.
 
 What was not run
 ----------------
 
-The trial's top was not signed off, and its final report and GDS were still running at the stop. No own check ran on
-its final database.
+The trial's top was not signed off, and its GDS was still being written at the stop. No own check ran on its final
+database.
 Run r15's sign-off stands for commit 7e5b0dd; the commits since then need a clean ``make signoff`` with ``--release``.

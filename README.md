@@ -46,7 +46,7 @@ RTL freeze is declared. The die outline is 695.974 x 319.410 um (2.18:1, 222,301
 | Outline goals (`die_area_um2`) | tile at most 7,152 um2, top at most 222,302 um2 | tile 7,151.8 um2 (signoff `goals` passes at `--release`); top 222,301.1 um2 by its outline, not yet through signoff | closed (tile), open (top) | tile: `signoff --release` on run r15's tile, run r16 |
 | Scan enable timed at sign-off | shift mode, 10 ns, with its port budget | `scan_en` free in both `shift.sdc`; on r15's databases tile setup +2,252.3 ps, hold +28.8 ps, top setup +2,404.2 ps, hold +65.3 ps; signoff timing passes at both levels | closed on r15's databases | `signoff --only timing` and `check_plain_sdc.py`, run r16 |
 | M8 and M9 supply shapes | at most 2 um (the kit's M9.W.5 and M8's maximum width) | 2.000 um on the new grid (56 M9 straps a rail); `check_placed.py` fails on r15's grid (3.600 um) | closed in the flow, open until the clean run | run r16 |
-| Top hold at FF without a clock-cell move | about +10 ps, fixed on the data side | +7.1 ps by the flow after the Vt stage (setup +11.4 ps), with 189 ECO buffers ahead of 148 endpoints and no clock cell moved for hold (r15: +0.5 ps with one clock leaf buffer's Vt); three endpoints stay under the ECO's 12 ps margin | open (2.9 ps short, not yet signed off) | flow, run r16 |
+| Top hold at FF without a clock-cell move | about +10 ps, fixed on the data side | +7.1 ps by the flow after the Vt stage (setup +11.4 ps), with 189 ECO buffers ahead of 148 endpoints and no clock cell moved for hold (r15: +0.5 ps with one clock leaf buffer's Vt); three endpoints stay under the ECO's 12 ps margin, the worst an SRAM write-data input (`u_bitmap/u_sram_r1_b1`, from the gated register `u_bitmap/g_row[1].row_word[24]`) | open (2.9 ps short, not yet signed off) | flow, run r16 |
 | SRAM clock pins after routing | each pair on a leaf of its own, at the register mean | pair leaves in the channel between the pins; routed before tuning -15.4 to +37.0 ps at SS, -16.7 to +6.1 ps at FF (r15: -13.5 to +19.1, -2.6 to +14.5); pair means after the Vt tuning within 12.4 ps at both corners | open (the window of 10 ps is missed by one pair) | flow, run r16 |
 | Static IR drop, top share | 1.6% per rail | VDD 0.627%, VSS 1.029% at the bumps, each tile at the power of its own run (estimate: the SRAM has a typical view only) | closed | signoff ir, run r15 (commit 7e5b0dd) |
 | Tile setup and hold, routed, every mode and corner | no negative slack | setup +16.0 ps (SS) after Vt recovery, hold +10.0 ps (FF) | closed | `make signoff`, run r15 (commit 7e5b0dd) |
