@@ -1,7 +1,7 @@
 Run r16: closure at the cause, trial on run r15's tree
 ======================================================
 
-Run r16 continued a copy of run r15's build tree (commit 7e5b0dd) with the changes of commits 36e1a26 and 06a156a:
+Run r16 continued a copy of run r15's build tree (commit 7e5b0dd) with the changes of commits 36e1a26 and 0c5e351:
 the top from its power grid on, the tile as r15 left it. It is a trial, not a sign-off run. Its purpose was to judge
 the new grid, the SRAM clock leaves, the scan-hop buffers and the hold ECO before a clean ``make signoff``. The top's
 sign-off was not run on it. Every figure here is the flow's own unless it names ``signoff``.

@@ -235,7 +235,7 @@ Overflow and DRC are blank where the run stopped before global or detailed routi
      - 135,533
      - r15_make_signoff
    * - r16
-     - 36e1a26, 06a156a
+     - 36e1a26, 0c5e351
      - ``smp_top``
      - trial on r15's tree from the power grid: 2 um M9 straps, SRAM pair leaves, scan-hop buffers, routed (0
        violations); SRAM clock tuning by Vt and the hold ECO on the routed top; no sign-off

@@ -129,7 +129,7 @@ You need the machine's `signoff` command (the project's sign-off), OpenROAD-flow
 | `make tile-place`, `make top-place` | Flow of a level to detailed placement (also `-synth`, `-floorplan`, `-cts`, `-route`, `-final`) |
 | `make top-ir` | Static IR drop of the placed top at the bumps |
 | `make early` | `signoff --early` on the placed tile and the synthesized top |
-| `make signoff` | Both levels from a clean checkout to GDS (the routed top's ECO and Vt recovery included), `signoff --release --record` at each level, then the own checks: reset simulation, mutant proofs, flat timing, scan shift, utilization, channels and strap widths, Vt mix |
+| `make signoff` | Both levels from a clean checkout to GDS (the routed top's ECO and Vt recovery included), at each level a `signoff --record` run of the checks that give the recorded figures, then `signoff --release`, then the own checks: reset simulation, mutant proofs, flat timing, scan shift, utilization, channels and strap widths, Vt mix |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF, plain SDC per mode and corner (checked against sign-off) and the Vt-mix report of both levels in `build/handoff/` |
 | `make ci` | Everything that continuous integration runs |
 
