@@ -126,9 +126,10 @@ move no other net out of the way of the 189 new buffers. With every net's guides
    Hold ECO: 336 nets routed again
    Hold ECO after: setup WNS -26.4 ps, hold WNS 7.1 ps, 3 endpoints under 12 ps of hold
 
-The detailed route took about 45 minutes, most of it in its first two passes over the whole die. Three endpoints stay
-under the 12 ps margin, since 8 ps a buffer overstates a ``BUFx2`` at FF on some of them, and the round does not
-repeat.
+The detailed route took about 45 minutes, most of it in its first two passes over the whole die. Three endpoints came
+out under the 12 ps margin, and the round does not repeat. None of the three carries an ECO buffer (sign-off's hold
+paths below), so none was on the round's list of 148: each had 12 ps or more before the ECO and lost it in the ECO's
+placement and detailed route, which may move any net.
 
 Vt stage
 --------
@@ -166,14 +167,47 @@ Vt stage
      - -13.5 to +19.1 ps (SS), -2.6 to +14.5 ps (FF), one SRAM each
      - within 12.4 ps at both corners, a pair each, after the Vt tuning
 
-Hold stays 2.9 ps short of the 10 ps aimed at, on the three endpoints that the ECO's one round left under its margin.
-The final report, which reads the parasitics once for both corners, names the worst: the write data of
-``u_bitmap/u_sram_r1_b1`` from the gated register ``u_bitmap/g_row[1].row_word[24]``, at +3.2 ps there, with setup
-+11.4 ps.
+Hold stays 2.9 ps short of the 10 ps aimed at, on the three endpoints that came out under the ECO's margin. The final
+report, which reads the parasitics once for both corners, names the worst: the write data of ``u_bitmap/u_sram_r1_b1``
+from the gated register ``u_bitmap/g_row[1].row_word[24]``, at +3.2 ps there, with setup +11.4 ps.
+
+Sign-off of the trial's final top
+---------------------------------
+
+``signoff run signoff/smp_top.toml --release`` (signoff 1.6d, 5 threads, 96 minutes, 86 of them in ``drc``) on the
+trial's final top, with the tile of run r15, passed 28 checks and failed two: ``levels``, since the tile's last
+sign-off report in that tree was the ``--release`` run that failed ``record``, and ``record`` itself (2 exceptions
+against 3 recorded, 41,916 timed endpoints against 35,104, both from the shift mode that now times ``scan_en``).
+Every other check passed, ``drc`` on its 448 windows, ``ir`` and ``goals`` among them. Its figures: setup +11.4 ps at
+SS, hold +7.07 ps at FF, 178.69 mW at TT and IR drop ``VDD`` 0.532%, ``VSS`` 1.156% at the bumps (estimates: the SRAM
+has a typical view only; r15 on 3.6 um straps: 0.627% and 1.029%), 1,100,940 um of wire.
+
+.. list-table:: Sign-off's hold paths at FF under 12 ps on the trial's final top (func and shift alike)
+   :header-rows: 1
+
+   * - Slack
+     - Start
+     - End
+     - ECO buffer on the path
+   * - +7.1 ps
+     - ``u_bitmap/g_row[1].row_word[24]``
+     - ``u_bitmap/u_sram_r1_b1`` ``wd_in[24]``
+     - none
+   * - +7.8 ps
+     - ``u_bitmap/g_row[1].row_word[29]``
+     - ``u_bitmap/u_sram_r1_b1`` ``wd_in[29]``
+     - none
+   * - +11.5 ps
+     - ``u_wgt_in/g_east[0].column_data[63]``
+     - ``u_wgt_in/g_west[4].column_data[6]``
+     - none
+
+On the same parasitics the write-data pin ``wd_in[24]`` keeps 167.6 ps of setup at SS, so a buffer chain would fit:
+the endpoint is short of margin because the one ECO round did not see it, not because setup binds. The SRAM's clock
+arrives 86 ps after the launching gated register's at FF on this path (0.619 against 0.533 ns).
 
 What was not run
 ----------------
 
-The trial's top was not signed off, and its GDS was still being written at the stop. No own check ran on its final
-database.
+No own check ran on the trial's final database.
 Run r15's sign-off stands for commit 7e5b0dd; the commits since then need a clean ``make signoff`` with ``--release``.
