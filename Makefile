@@ -112,10 +112,10 @@ signoff:
 	$(MAKE) --no-print-directory tile-views ORFS_NUM_CORES=8 || exit 1; \
 	echo "signoff: smp_tile sign-off runs beside the top build, log in build/signoff/smp_tile.log"; \
 	{ $(call signoff_level,smp_tile,4); } > build/signoff/smp_tile.log 2>&1 & tile=$$!; \
-	$(MAKE) --no-print-directory top-final TILE_VIEW_STAGE=final ORFS_NUM_CORES=8 || status=1; \
+	$(MAKE) --no-print-directory top-final TILE_VIEW_STAGE=final ORFS_NUM_CORES=8; build=$$?; \
 	wait $$tile; tile_status=$$?; tail -40 build/signoff/smp_tile.log; \
 	echo "signoff: smp_tile exit $$tile_status"; test $$tile_status -eq 0 || status=1; \
-	test $$status -eq 0 || { echo "signoff: the top build failed"; exit 1; }; \
+	test $$build -eq 0 || { echo "signoff: the top build failed"; exit 1; }; \
 	$(call signoff_level,smp_top,$(SIGNOFF_CORES)) || status=1; \
 	$(MAKE) --no-print-directory -k signoff-own || status=1; \
 	echo "signoff: exit $$status (0 only when both levels pass and every own check passes)"; \

@@ -7,17 +7,18 @@ Ettlingen-SMP (``smp_top``) is the sampling logits head of an LLM accelerator, a
 its west edge. You place ``smp_top`` as one block. The tile lies inside it and is described here where its own views
 are handed off too. What the ports do is specified in the interface specification.
 
-Both levels were signed off in run r15, a ``make signoff`` from a clean checkout of commit 7e5b0dd: SIGNOFF PASS for
-``smp_tile`` (26 checks) and for ``smp_top`` (29 checks), and every check of the project's own passed. The current
-commit changes the top's power grid, clock leaves and hold fixes after that run, and its own clean sign-off has not
-run yet. Each figure below names the run that gave it.
+Both levels were signed off with ``signoff --release`` in run r17: SIGNOFF PASS for ``smp_tile`` (28 checks) and for
+``smp_top`` (30 checks), and every check of the project's own passed. Run r17 built both levels with ``make
+signoff`` from a clean checkout of commit 9fb98db and ran the sign-off calls of commit 8194dfb on that tree, since the
+tool refused the calls of 9fb98db (``--record`` beside ``--release``). Release 1.0 is not declared yet. Each figure
+below names the run that gave it; run r15 (commit 7e5b0dd) is the clean sign-off before the closure changes.
 
 Hand-off views
 --------------
 
 ``make handoff`` writes the views of both levels from their routed databases into ``build/handoff/smp_top/`` and
 ``build/handoff/smp_tile/``. The top is built on the routed tile's views, as in ``make signoff``. The views now in the
-build tree come from run r15's databases.
+build tree come from run r15's databases; ``make handoff`` has not run on run r17's.
 
 .. list-table::
    :header-rows: 1
@@ -129,7 +130,7 @@ The block has one supply pair, ``VDD`` and ``VSS``, and no other power domain. P
 ``VDD`` and one ``VSS`` bump every 50 um in each direction, each a 16 um pad. The ``VSS`` array sits half a pitch off
 the ``VDD`` array in both directions, and both are centred on the die. Four M9 straps of 2 um, 3 um apart, run under
 each column of a rail's pads, and the pieces of them inside each pad are the block's supply pins (392 for ``VDD``, 336
-for ``VSS`` in trial r16). Until run r15 the straps were three of 3.6 um, with 294 and 252 pins.
+for ``VSS`` in run r17). Until run r15 the straps were three of 3.6 um, with 294 and 252 pins.
 
 .. list-table:: Bump pads, run r15
    :header-rows: 1
@@ -164,20 +165,20 @@ not in these figures and is yours to budget.
      - Power at TT
    * - ``smp_top``
      - 1.6%
-     - ``VDD`` 0.627%, ``VSS`` 1.029% (run r15)
-     - 178.55 mW (run r15)
+     - ``VDD`` 0.532%, ``VSS`` 1.156% (run r17)
+     - 178.69 mW (run r17)
    * - ``smp_tile``
      - 0.4%
-     - 0.21% (run r02)
-     - 7.1752 mW per tile (run r15)
+     - 0.198% (run r17)
+     - 7.1752 mW per tile (run r17)
 
 Both powers are sign-off's, on the testbench workload at 1.111 ns. The top's IR analysis loads each tile's supply pins
 with the tile's power from its own run and each SRAM with the 2 mW that the specification gives. Every figure in the
 table is an estimate, because the SRAM has a typical view only.
 
-The IR figures above are run r15's, on its 3.6 um straps. On the 2 um straps the project's own IR run on the placed
-top of trial r16, at the design estimate of 49 mW a tile, gave ``VDD`` 1.39% and ``VSS`` 1.46%, against 1.34% and
-1.40% at 48 mW on the old straps (run r04). Sign-off's IR on the new grid is not measured yet.
+The IR figures above are run r17's, on the 2 um straps (run r15 on 3.6 um straps: ``VDD`` 0.627%, ``VSS`` 1.029%).
+At the design estimate of 49 mW a tile, the project's own IR run on the placed top of trial r16 gave ``VDD`` 1.39% and
+``VSS`` 1.46% on the 2 um straps, against 1.34% and 1.40% at 48 mW on the old straps (run r04).
 
 Clock
 -----
@@ -206,7 +207,7 @@ insertion delay from its view.
      - 554.5 ps
      - 141.4 ps
 
-.. list-table:: Clock results of ``smp_top``, run r15
+.. list-table:: Clock results of ``smp_top``, run r17
    :header-rows: 1
    :widths: 40 30 30
 
@@ -215,10 +216,10 @@ insertion delay from its view.
      - Result
    * - Port registers from the mean arrival
      - 55.5 ps at every corner
-     - 37.8 ps at SS, 34.3 ps at TT, 31.4 ps at FF
+     - 35.0 ps at SS, 33.1 ps at TT and at FF (run r15: 37.8, 34.3, 31.4 ps)
    * - Clock slew at TT
      - 60 ps
-     - 26.4 ps, 0 of 6,869 pins over
+     - 29.3 ps, 0 of 6,869 pins over
 
 Every port budget counts from the clock as it reaches the block's registers, not from ``clk``. The procedure that the SDC
 sources takes the latency of every register clock pin at each corner (midway between early and late, with the tiles and
@@ -231,8 +232,9 @@ mean comes out of the budget.
 
 Each SRAM pair has a clock leaf buffer of its own between its two clock pins. After routing, the flow moves the Vt of
 the clock cells that serve a pair alone until the pair lies within 10 ps of the register mean at SS and FF. On the
-routed top of trial r16 that took the pairs from 15 ps before to 37 ps after the mean to within 12.4 ps. The arrival
-and skew figures above are run r15's.
+routed top of run r17 that took the pair means from 16.3 ps before to 37.2 ps after the register mean to within
+12.4 ps (one pair misses the 10 ps window). The mean arrivals in the first table are from run r15's views; the clock
+results are run r17's.
 
 Port budgets
 ------------
@@ -290,9 +292,9 @@ more than 320 ps of slew.
 
 The weight, request and token budgets are the specification's (section Targets), and every other port gets half the
 period. In functional mode the setup of the paths into the tiles' ``scan_in`` pins is left out (128 endpoints in run
-r15), because they only shift and the tile registers ignore them while ``scan_en`` is low. Their hold is checked. In
-run r15 the worst slack of the top over all paths, both modes and every corner was +12.0 ps of setup at SS and +0.5 ps
-of hold at FF.
+r17), because they only shift and the tile registers ignore them while ``scan_en`` is low. Their hold is checked. In
+run r17 the worst slack of the top over all paths, both modes and every corner was +11.4 ps of setup at SS and
++7.07 ps of hold at FF.
 
 The tile's ports all face the spine, and each has 65% of the period outside the tile and 35% inside, counted from the
 tile's own mean arrival.
@@ -330,7 +332,8 @@ tile's own mean arrival.
      - 722.15 ps
      - 6,500 ps
 
-In run r15 the tile's worst setup slack was +16.0 ps at SS after Vt recovery and its worst hold slack +10.0 ps at FF.
+In run r17 the tile's worst setup slack was +16.0 ps at SS after Vt recovery and its worst hold slack +10.0 ps at FF,
+as in run r15, from the same database.
 
 Reset
 -----
@@ -449,9 +452,10 @@ each of its chains inverts where its length is odd. A full load of the top takes
 ``scan_en`` pin of every tile, so it must settle within one 10 ns shift cycle. The layout flow therefore gives paths
 from ``scan_en`` nine functional periods in functional mode, which lets it repair the shift paths for hold at
 1.111 ns. That exception rests on the shift mode, which leaves ``scan_en`` free and times its tree with its port budget
-at the 10 ns shift clock at both levels (5,000 ps at the top, 6,500 ps at the tile). Timed so on run r15's databases,
-``scan_en`` has +2,252.3 ps of setup at SS and +28.8 ps of hold at FF in the tile, and +2,404.2 ps (at
-``u_tile_15/scan_en``) and +65.3 ps in the top, through the tiles' views. You must hold ``scan_en`` low in functional
+at the 10 ns shift clock at both levels (5,000 ps at the top, 6,500 ps at the tile). Timed so, ``scan_en`` has
++2,252.3 ps of setup at SS and +28.8 ps of hold at FF in the tile (run r15's database, which run r17 repeats byte for
+byte), and +2,421.9 ps (at ``u_tile_14/scan_en``) and +37.8 ps in the top through the tiles' views (run r17). Flat,
+through every tile's netlist, it has +2,360.4 ps and +36.5 ps (run r17). You must hold ``scan_en`` low in functional
 operation and give it the budget above in shift.
 
 Tile timing views
@@ -469,7 +473,7 @@ netlist and extracted wires, each tile's clock tree hanging on the top's tree, o
 corner. Sign-off's
 own timing of the top reads the views as they are.
 
-.. list-table:: Timing of ``smp_top`` through the tile views and flat, run r15
+.. list-table:: Timing of ``smp_top`` through the tile views and flat, run r17
    :header-rows: 1
    :widths: 40 30 30
 
@@ -477,20 +481,21 @@ own timing of the top reads the views as they are.
      - Sign-off, tile views
      - Flat timing
    * - Setup at SS, functional mode
-     - +12.0 ps (worst of both modes)
-     - +6.3 ps
+     - +11.4 ps
+     - +10.6 ps
    * - Hold at FF, functional mode
-     - +0.5 ps (worst of both modes)
-     - +0.5 ps
+     - +7.07 ps
+     - +7.1 ps
    * - Setup at SS, shift mode
-     -
-     - +4,364.0 ps
+     - +2,421.9 ps
+     - +2,360.4 ps
    * - Hold at FF, shift mode
-     -
-     - +4.7 ps
+     - +7.07 ps
+     - +7.1 ps
 
-The flat run timed 149,497 endpoints. If you time the chip with the top's netlist and the tile's views, expect the
-views to read setup about 6 ps kinder than the flat result. To time through the tiles yourself, read the top's SPEF
+The flat run timed 149,497 endpoints in functional mode and 221,093 in shift mode, where ``scan_en`` is timed. If you
+time the chip with the top's netlist and the tile's views, expect the views to read setup up to about 6 ps kinder than
+the flat result (run r15: +12.0 against +6.3 ps; run r17: +11.4 against +10.6 ps). To time through the tiles yourself, read the top's SPEF
 first and then the tile's SPEF into every tile instance, because a net read at the top replaces what a tile has added
 to it.
 
@@ -502,7 +507,7 @@ after Vt recovery, with setup and hold still met. Vt recovery moves cells outsid
 to LVT, where the paths through them keep 15 ps of setup slack at SS. The three Vt of a cell share one layout, so no
 wire changes.
 
-.. list-table:: Vt mix, run r15
+.. list-table:: Vt mix, runs r15 (tile) and r17 (top)
    :header-rows: 1
    :widths: 28 14 14 14 30
 
@@ -517,15 +522,15 @@ wire changes.
      - 83.61%
      - 0.0113 mW
    * - ``smp_top`` before recovery
-     - 13.4%
+     - 13.0%
+     - 17.7%
+     - 69.3%
      -
-     - 68.5%
-     -
-   * - ``smp_top`` (51,837 cells)
-     - 0.90%
-     - 9.8%
-     - 89.30%
-     - 1.3082 mW
+   * - ``smp_top`` (53,013 cells)
+     - 0.91%
+     - 10.32%
+     - 88.77%
+     - 1.3089 mW
 
 On run r15's databases the Vt-mix report of ``make handoff`` gives 0.0791 mW of leakage at TT for the tile before
 recovery (24.8% SLVT, 65.9% RVT) and 0.0798 mW for the top's own cells (13.4% SLVT, 68.5% RVT), and 0.0113 mW and
@@ -538,12 +543,15 @@ Known limits
 
 These margins are thin or are not yet checked on the current commit:
 
-- The figures of this guide come from run r15, which signed off commit 7e5b0dd, and from trial r16, which is no
-  sign-off run. The current commit's clean ``make signoff`` has not run.
-- The last hold fixes are a buffer ECO on the routed top, ahead of the Vt stage. In trial r16 it left +7.1 ps at FF
-  by the flow's extraction, with 3 endpoints under its 12 ps margin; sign-off has not measured it. In run r15 the
-  margin was +0.5 ps, on a scan hop mended by a clock leaf buffer's Vt.
-- The worst data slew at SS was 312.9 ps against the limit of 320 ps in run r15, at ``u_wgt_in/_1981_/A``.
+- The figures of this guide come from run r17, whose build was ``make signoff`` of commit 9fb98db and whose sign-off
+  calls were those of commit 8194dfb, and from runs r15 and r16 where named. No single ``make signoff`` of one commit
+  has yet passed with ``--release``, so release 1.0 is not declared.
+- The last hold fixes are a buffer ECO on the routed top, ahead of the Vt stage, in one round. In run r17 sign-off
+  reads +7.07 ps of hold at FF, at the write data ``wd_in[24]`` of ``u_bitmap/u_sram_r1_b1``; that endpoint and two
+  more came out of the ECO's placement and detailed route under its 12 ps margin without having been on its list. In
+  run r15 the margin was +0.5 ps, on a scan hop mended by a clock leaf buffer's Vt.
+- The worst data slew at SS was 298.7 ps against the limit of 320 ps in run r17, at
+  ``u_wgt_in/g_west[4].column_data[31]`` D.
 - DRC ran on the 448 windows of 2,240 that the tool draws, with no marker there, and not on the whole die.
 - One SRAM pair stays 12.4 ps from the register mean after its Vt tuning, outside the 10 ps window.
 - Power and IR drop rest on the SRAM's typical-only view and are estimates.

@@ -246,3 +246,16 @@ Overflow and DRC are blank where the run stopped before global or detailed routi
      - 0
      - 135,314 (global route)
      - r16_closure_trial
+   * - r17
+     - 9fb98db (build), 8194dfb (sign-off calls)
+     - both
+     - ``make signoff`` from a clean checkout to both GDS and the own checks; both levels signed off with ``--release``
+       by 8194dfb's record and release runs on that tree: ``smp_tile`` SIGNOFF PASS (28 checks), ``smp_top`` SIGNOFF
+       PASS (30 checks), every own check passes
+     - +11.4
+     - 0
+     - +7.07
+     - 0
+     - 0
+     - 135,618
+     - r17_closure_signoff

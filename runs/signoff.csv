@@ -7,28 +7,28 @@ smp_tile,cell_area_um2,4409.43
 smp_tile,core_area_um2,6784.95
 smp_tile,die_area_um2,7151.76
 smp_tile,excepted_endpoints,0
-smp_tile,exceptions,2
+smp_tile,exceptions,1
 smp_tile,hold_slack_ns,0.010033
 smp_tile,period_ns,1.111
 smp_tile,power_mw,7.1752
 smp_tile,setup_slack_ns,0.01599
 smp_tile,synth_cells,30333
-smp_tile,timed_endpoints,16198
+smp_tile,timed_endpoints,20248
 smp_tile,wire_length_um,122255
 smp_top,bench_cycles,11370
 smp_top,bench_group_cycles,129
 smp_top,bench_hidden_size,256
 smp_top,bench_latency_cycles,186
-smp_top,cell_area_um2,6777.82
+smp_top,cell_area_um2,6862.59
 smp_top,core_area_um2,222294
 smp_top,die_area_um2,222301
 smp_top,excepted_endpoints,128
-smp_top,exceptions,3
+smp_top,exceptions,2
 smp_top,group_overhead_cycles,1
-smp_top,hold_slack_ns,0.000543
+smp_top,hold_slack_ns,0.007069
 smp_top,period_ns,1.111
-smp_top,power_mw,178.55
-smp_top,setup_slack_ns,0.012026
+smp_top,power_mw,178.694
+smp_top,setup_slack_ns,0.011386
 smp_top,synth_cells,30954
-smp_top,timed_endpoints,35104
-smp_top,wire_length_um,1.09531e+06
+smp_top,timed_endpoints,41916
+smp_top,wire_length_um,1.10094e+06
