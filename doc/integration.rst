@@ -18,7 +18,7 @@ Hand-off views
 
 ``make handoff`` writes the views of both levels from their routed databases into ``build/handoff/smp_top/`` and
 ``build/handoff/smp_tile/``. The top is built on the routed tile's views, as in ``make signoff``. The views now in the
-build tree come from run r15's databases; ``make handoff`` has not run on run r17's.
+build tree come from run r17's databases (``make handoff`` on run r17's tree).
 
 .. list-table::
    :header-rows: 1
@@ -190,7 +190,7 @@ a lower tile, each through a buffer of its own beside the pin, and the top's reg
 registers are clocked at the arrival of the tile registers, which is the tile pin's arrival plus the tile's own
 insertion delay from its view.
 
-.. list-table:: Mean clock arrival at the registers, from the views of run r15
+.. list-table:: Mean clock arrival at the registers, from the views of run r17
    :header-rows: 1
    :widths: 30 35 35
 
@@ -198,13 +198,13 @@ insertion delay from its view.
      - ``smp_top``, from ``clk``
      - ``smp_tile``, from its ``clk``
    * - slow (SS)
-     - 871.8 ps
+     - 912.3 ps
      - 238.8 ps
    * - typical (TT)
-     - 670.8 ps
+     - 707.3 ps
      - 176.8 ps
    * - fast (FF)
-     - 554.5 ps
+     - 588.2 ps
      - 141.4 ps
 
 .. list-table:: Clock results of ``smp_top``, run r17
@@ -221,20 +221,19 @@ insertion delay from its view.
      - 60 ps
      - 29.3 ps, 0 of 6,869 pins over
 
-Every port budget counts from the clock as it reaches the block's registers, not from ``clk``. The procedure that the SDC
-sources takes the latency of every register clock pin at each corner (midway between early and late, with the tiles and
-SRAMs left out) and their mean. It then names as reference pin (``-reference_pin``) the register whose rising edge lies
-nearest that mean at every corner. An input budget of 450 ps thus gives your logic 450 ps after the edge reaches that
-register, which is about 871.8 ps after it reaches ``clk`` at SS in run r15. To use the budgets as they stand, balance
-your tree so that your registers on each interface see the edge at the block's mean arrival, which means that you treat
-``clk`` as a sink with the insertion delay of the table at each corner. Any skew that your tree leaves against that
-mean comes out of the budget.
+Every port budget counts from the clock as it reaches the block's registers, not from ``clk``. The procedure that the
+SDC sources takes the latency of every register clock pin at each corner (midway between early and late, with the tiles
+and SRAMs left out) and their mean. It then names as reference pin (``-reference_pin``) the register whose rising edge
+lies nearest that mean at every corner. An input budget of 450 ps thus gives your logic 450 ps after the edge reaches
+that register, which is about 912.3 ps after it reaches ``clk`` at SS in run r17 (871.8 ps in run r15). To use the
+budgets as they stand, balance your tree so that your registers on each interface see the edge at the block's mean
+arrival, which means that you treat ``clk`` as a sink with the insertion delay of the table at each corner. Any skew
+that your tree leaves against that mean comes out of the budget.
 
 Each SRAM pair has a clock leaf buffer of its own between its two clock pins. After routing, the flow moves the Vt of
 the clock cells that serve a pair alone until the pair lies within 10 ps of the register mean at SS and FF. On the
 routed top of run r17 that took the pair means from 16.3 ps before to 37.2 ps after the register mean to within
-12.4 ps (one pair misses the 10 ps window). The mean arrivals in the first table are from run r15's views; the clock
-results are run r17's.
+12.4 ps (one pair misses the 10 ps window).
 
 Port budgets
 ------------
@@ -495,9 +494,9 @@ own timing of the top reads the views as they are.
 
 The flat run timed 149,497 endpoints in functional mode and 221,093 in shift mode, where ``scan_en`` is timed. If you
 time the chip with the top's netlist and the tile's views, expect the views to read setup up to about 6 ps kinder than
-the flat result (run r15: +12.0 against +6.3 ps; run r17: +11.4 against +10.6 ps). To time through the tiles yourself, read the top's SPEF
-first and then the tile's SPEF into every tile instance, because a net read at the top replaces what a tile has added
-to it.
+the flat result (run r15: +12.0 against +6.3 ps; run r17: +11.4 against +10.6 ps). To time through the tiles yourself,
+read the top's SPEF first and then the tile's SPEF into every tile instance, because a net read at the top replaces what
+a tile has added to it.
 
 Vt mix
 ------
@@ -532,11 +531,11 @@ wire changes.
      - 88.77%
      - 1.3089 mW
 
-On run r15's databases the Vt-mix report of ``make handoff`` gives 0.0791 mW of leakage at TT for the tile before
-recovery (24.8% SLVT, 65.9% RVT) and 0.0798 mW for the top's own cells (13.4% SLVT, 68.5% RVT), and 0.0113 mW and
-0.0192 mW after it. The top's figure counts its own cells alone, with the tiles and SRAMs left out, so the whole block
-draws the top's own leakage, sixteen times the tile's and the SRAMs': 2.634 mW before and 1.489 mW after recovery
-(estimates, since the SRAM view is typical only).
+On run r17's databases the Vt-mix report of ``make handoff`` (excerpt in ``runs/r17_vt_mix.rst``) gives 0.0791 mW of
+leakage at TT for the tile before recovery (24.8% SLVT, 65.9% RVT) and 0.0794 mW for the top's own cells (13.0% SLVT,
+69.3% RVT), and 0.0113 mW and 0.0199 mW after it. The top's figure counts its own cells alone, with the tiles and SRAMs
+left out, so the whole block draws the top's own leakage, sixteen times the tile's and the SRAMs': 2.634 mW before and
+1.490 mW after recovery (estimates, since the SRAM view is typical only).
 
 Known limits
 ------------

@@ -84,7 +84,7 @@ Stages
      - 16:04 (12.5 minutes at 12 threads)
      - 17 figures written
    * - Top ``signoff --release``
-     - 16:39 (34.5 minutes at 12 threads, 34.3 of them in ``drc``)
+     - 16:39 (34.5 minutes at 12 threads; ``drc`` ended last, at 2,060 s)
      - SIGNOFF PASS, 30 checks; ``levels`` read the tile's release report, ``record`` 19 of 19
    * - Own checks (``make -k signoff-own``)
      - 16:12 (15.9 minutes, beside the top's sign-off)
@@ -163,11 +163,29 @@ setup at SS, so a buffer chain would fit there. The flow's ECO runs one round; a
 under the margin would cost another detailed route of the whole die. No clock cell was moved for hold: the Vt stage
 moved two clock cells for port skew and 72 data cells for setup.
 
+Hand-off
+--------
+
+``make handoff`` ran on this tree after the sign-off (16.3 minutes, exit 0). It wrote the views of both levels one
+corner a session (the top's mean clock arrival 912.3, 707.3 and 588.2 ps at SS, TT and FF; the tile's 238.8, 176.8
+and 141.4 ps), streamed both GDS again from their DEFs, and wrote the plain SDC of each level, mode and corner. Read in
+a fresh OpenSTA session with the hand-off netlist, Liberty and SPEF alone, each gave sign-off's worst setup and hold to
+0.000 ps (8 of 8; its self-test caught 4 of 4 bad inputs), with the scan-enable slack of each level:
+
+.. code-block:: text
+
+   smp_tile  shift  slow   setup   2252.320  scan_en to g_row[0].g_column[0].u_dot/pair_q[13]$_DFF_P_/SE
+   smp_tile  shift  fast   hold      28.814  scan_en to g_list[1].u_list/entry[349]$_DFFE_PP_/SE
+   smp_top   shift  slow   setup   2421.885  scan_en to u_tile_14/scan_en
+   smp_top   shift  fast   hold      37.844  scan_en to u_wgt_in/g_west[6].column_data[34]$_DFF_P_/SE
+
+The Vt-mix reports of both levels are excerpted in ``runs/r17_vt_mix.rst``: TT leakage of the tile 0.0791 to
+0.0113 mW, of the top's own cells 0.0794 to 0.0199 mW, of the whole design 2.634 to 1.490 mW (estimate).
+
 What was not run
 ----------------
 
-``make handoff`` did not run on this tree, so the plain SDC and the Vt-mix report of r17's databases are not
-written; the plain SDC check and the Vt-mix report ran on r15's databases (run r16). ``runs/smp_top_layout.png`` is
+``runs/smp_top_layout.png`` is
 drawn again from this run's final top by ``scripts/layout_png.py``; the tile's picture of r15 stands, since the tile's
 database is the same.
 

@@ -71,7 +71,7 @@ RTL freeze is declared. The die outline is 695.974 x 319.410 um (2.18:1, 222,301
 | Flat timing of the hierarchy | no negative slack | func SS setup +10.6 ps, func FF hold +7.1 ps (149,497 endpoints); shift setup +2,360.4 ps, hold +7.1 ps (221,093 endpoints, `scan_en` timed) (r15: +6.3 ps, +0.5 ps) | closed | own check, run r17 |
 | Four-state reset simulation | no control output unknown | tile and top pass | closed | own check, run r17 |
 | `make signoff` from a clean checkout | every level and own check passes, with `--release` | the build of 9fb98db from a clean clone in 266.7 minutes, then 8194dfb's sign-off calls: SIGNOFF PASS with `--release` at both levels, and every own check passes (r15 at 7e5b0dd: SIGNOFF PASS without `--release`) | open: no single `make signoff` of one commit has given it with `--release` | run r17, `runs/signoff.csv` recorded from it |
-| Hand-off views of both levels | GDS, LEF, Liberty, netlist, SPEF, plain SDC, Vt-mix report by make | written to `build/handoff/` by `make handoff` (commit 22c7ed7) from run r15's tree: the views one corner a session, with slew-indexed checks; the top's mean clock arrival in its views 871.8, 670.8 and 554.5 ps at SS, TT and FF, as in sign-off. The plain SDC of each level, mode and corner gave sign-off's worst setup and hold to 0.000 ps in 8 of 8 cases on r15's databases; Vt-mix report tile 0.0791 to 0.0113 mW, top's own cells 0.0798 to 0.0192 mW at TT | closed on r15's tree; open for the current commit | run r15; plain SDC and Vt report run r16 |
+| Hand-off views of both levels | GDS, LEF, Liberty, netlist, SPEF, plain SDC, Vt-mix report by make | written to `build/handoff/` by `make handoff` on run r17's tree in 16.3 minutes: the views one corner a session, with slew-indexed checks; the top's mean clock arrival in its views 912.3, 707.3 and 588.2 ps at SS, TT and FF. The plain SDC of each level, mode and corner, read in a fresh OpenSTA session with the hand-off netlist, Liberty and SPEF alone, gave sign-off's worst setup and hold to 0.000 ps in 8 of 8 cases. Vt-mix report (`runs/r17_vt_mix.rst`): tile 0.0791 to 0.0113 mW, top's own cells 0.0794 to 0.0199 mW, whole design 2.634 to 1.490 mW at TT (estimate) | closed | run r17 |
 
 Estimates that rest on the typical-only SRAM view or on the placed tile's views are marked as such in the run records.
 Coverage runs in CI from the freeze on.
@@ -89,9 +89,9 @@ Known weaknesses, besides the open rows above:
   at about 580 violations in trial r16). It runs one round: three endpoints that it had not listed came out of its
   placement and detailed route under its 12 ps margin (+7.07 ps at worst in sign-off), and it runs ahead of the Vt
   stage, whose setup fixes can take some of that margin back.
-- On the routed top of r16 and r17 the worst hold at FF before the ECO was an SRAM write-data input (-12.9 ps, -7.2 ps after the
-  SRAM clock tuning), launched from a gated register that the tree clocks 54 ps before the mean, and the worst setup
-  an SRAM write enable (-36.9 ps, -25.3 ps after the tuning), which the Vt stage has to mend.
+- On the routed top of r16 and r17 the worst hold at FF before the ECO was an SRAM write-data input (-12.9 ps, -7.2 ps
+  after the SRAM clock tuning), launched from a gated register that the tree clocks 54 ps before the mean, and the worst
+  setup an SRAM write enable (-36.9 ps, -25.3 ps after the tuning), which the Vt stage has to mend.
 - The scan-hop buffers add 4,057 cells to the top, one on every bare hop across two clock leaves, whether or not the
   hop would miss hold.
 - Three of the `rtl` check's 24,332 compare points (`u_sampler.u_multiplier.digits[21..23]`) rest on random cycles.
@@ -116,7 +116,8 @@ Not declared. The release commit must be one whose own `make signoff` from a cle
 - Still to run: one `make signoff` of the candidate from a clean checkout (about 5 hours: 267 minutes of build, 13
   minutes of the top's record run, about 40 minutes of its release run, beside 16 minutes of own checks).
 - Hand-off: `make handoff` writes GDS, LEF, Liberty, netlist, SPEF, plain SDC per mode and corner and the Vt-mix report
-  of both levels into `build/handoff/`. It has run on r15's tree, not yet on r17's.
+  of both levels into `build/handoff/`. On r17's tree the plain SDC agreed with sign-off to 0.000 ps in 8 of 8 cases,
+  and `runs/r17_vt_mix.rst` holds the excerpt of both Vt-mix reports.
 - Closed at r17: every sign-off check at both levels with `--release`, the outline goals, scan-enable timing, strap
   widths, the Vt shares and every own check. Open: the top's hold at FF is +7.07 ps against the tile's order of
   +10 ps, and one SRAM pair lies 12.4 ps from the register mean against a window of 10 ps.
