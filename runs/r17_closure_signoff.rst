@@ -2,8 +2,8 @@ Run r17: the closure changes from a clean checkout, signed off with --release
 =============================================================================
 
 ``make signoff`` ran in a fresh clone of commit 9fb98db with an empty ``build/`` folder, at 8 threads for the flow:
-the tile from synthesis to GDS and its views, the top from synthesis to GDS with its SRAM clock tuning, hold ECO and
-Vt stage, then the project's own checks. Both of its ``signoff`` calls stopped at once with
+the tile from synthesis to GDS and its views, and the top from synthesis to GDS with its SRAM clock tuning, hold ECO
+and Vt stage. Both of its ``signoff`` calls stopped at once with
 
 .. code-block:: text
 
@@ -14,8 +14,9 @@ Makefile: each level now records its figures in a ``signoff --record`` run of th
 ``size``, ``placement``, ``routing``, ``power``, ``slack``, ``constrained``, ``exceptions``, ``goals``), and a
 ``signoff --release`` run then judges every check. The build recipes are the same at both commits. Both levels of
 this tree were then signed off with the commands of 8194dfb, by hand, the tile beside the top's build and the top
-after it; the own checks ran in the make of 9fb98db. So this run is not one ``make signoff`` of one commit: the
-build and own checks are 9fb98db's clean run, and the sign-off calls are 8194dfb's on the same tree.
+after it, and the own checks ran by ``make -k signoff-own`` in the same tree (the same targets at both commits). So
+this run is not one ``make signoff`` of one commit: the build is 9fb98db's clean run, and the sign-off calls and own
+checks ran on that tree at 8194dfb.
 
 Results
 -------
@@ -42,8 +43,8 @@ The tile's ``1_2_yosys.v``, ``3_place.odb``, ``4_cts.odb``, ``5_1_grt.odb`` and 
 run r15's. The top's ``1_2_yosys.v``, ``2_floorplan.odb``, ``3_place.odb`` and ``4_cts.odb`` are byte-identical to
 trial r16's, and its global route, detailed route, SRAM clock tuning and ECO logged the same lines as r16's.
 The top's ``5_2_route.odb``, ``6_final.odb`` and ``6_final.v`` are byte-identical to r16's; its ``5_1_grt.odb``
-differs in its bytes with the same repair lines, and its SPEF and GDS differ from r16's only as written files (the
-databases they come from are the same). Sign-off's figures therefore equal those of the sign-off run on r16's final
+differs in its bytes with the same repair lines, and its SPEF and GDS, written from the same database, differ in
+their bytes from r16's (not compared further). Sign-off's figures therefore equal those of the sign-off run on r16's final
 top, but for the two checks that failed there (``levels`` and ``record``).
 
 Stages
@@ -159,7 +160,8 @@ Sign-off's hold paths at FF under 12 ps are the three that trial r16 showed, non
 ``u_wgt_in/g_west[4].column_data[6]`` (+11.5 ps). Before the ECO each had 12 ps or more, since the ECO lists every
 endpoint under its margin and gives a buffer chain to each whose setup allows it, and none of the three was given one;
 after the ECO's placement and detailed route, which may move any net, they had less. ``wd_in[24]`` keeps 167.6 ps of
-setup at SS, so a buffer chain would fit there. The flow's ECO runs one round; a second round on the endpoints left
+setup at SS (OpenSTA on the parasitics of r16's sign-off run, from the same database), so a buffer chain would fit
+there. The flow's ECO runs one round; a second round on the endpoints left
 under the margin would cost another detailed route of the whole die. No clock cell was moved for hold: the Vt stage
 moved two clock cells for port skew and 72 data cells for setup.
 
