@@ -7,18 +7,18 @@ Ettlingen-SMP (``smp_top``) is the sampling logits head of an LLM accelerator, a
 its west edge. You place ``smp_top`` as one block. The tile lies inside it and is described here where its own views
 are handed off too. What the ports do is specified in the interface specification.
 
-Both levels were signed off with ``signoff --release`` in run r17: SIGNOFF PASS for ``smp_tile`` (28 checks) and for
-``smp_top`` (30 checks), and every check of the project's own passed. Run r17 built both levels with ``make
-signoff`` from a clean checkout of commit 9fb98db and ran the sign-off calls of commit 8194dfb on that tree, since the
-tool refused the calls of 9fb98db (``--record`` beside ``--release``). Release 1.0 is not declared yet. Each figure
-below names the run that gave it; run r15 (commit 7e5b0dd) is the clean sign-off before the closure changes.
+This is release 1.0 (tag ``v1.0``). Run r18, ``make signoff`` from a clean checkout of commit 0ebc3a6, signed both
+levels off with ``signoff --release``: SIGNOFF PASS for ``smp_tile`` (28 checks) and for ``smp_top`` (30 checks), and
+every check of the project's own passed. Its databases are byte-identical to those of run r17 (the build of commit
+9fb98db with the sign-off calls of commit 8194dfb), so the figures below that name run r17 are r18's as well. Each
+figure names the run that gave it; run r15 (commit 7e5b0dd) is the clean sign-off before the closure changes.
 
 Hand-off views
 --------------
 
 ``make handoff`` writes the views of both levels from their routed databases into ``build/handoff/smp_top/`` and
-``build/handoff/smp_tile/``. The top is built on the routed tile's views, as in ``make signoff``. The views now in the
-build tree come from run r17's databases (``make handoff`` on run r17's tree).
+``build/handoff/smp_tile/``. The top is built on the routed tile's views, as in ``make signoff``. The views of the
+release come from run r17's databases (``make handoff`` on run r17's tree), which r18's equal byte for byte.
 
 .. list-table::
    :header-rows: 1

@@ -259,3 +259,16 @@ Overflow and DRC are blank where the run stopped before global or detailed routi
      - 0
      - 135,618
      - r17_closure_signoff
+   * - r18
+     - 0ebc3a6
+     - both
+     - ``make signoff`` from a clean checkout, 293.6 minutes: ``smp_tile`` SIGNOFF PASS (28 checks) and ``smp_top``
+       SIGNOFF PASS (30 checks), both with ``--release``, every own check passes, exit 0; databases byte-identical to
+       r17's; the release run of release 1.0
+     - +11.4
+     - 0
+     - +7.07
+     - 0
+     - 0
+     - 135,618
+     - r18_release
