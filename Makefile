@@ -96,7 +96,9 @@ ci-sources: tables-check model-test reset-sim formal-mutants bench mutants cover
 ci-flow: check-tile scan-tile early
 
 # Sign-off from a clean checkout: every level to GDS, the signoff command at
-# each level, then the own checks. The top takes the routed tile's views.
+# each level, and the own checks beside the top's sign-off, since they read the
+# final databases and not sign-off's folder. The top takes the routed tile's
+# views.
 TILE_FINAL = build/smp_tile/results/asap7/smp_tile/base
 TOP_FINAL = build/smp_top/results/asap7/smp_top/base
 
@@ -116,8 +118,11 @@ signoff:
 	wait $$tile; tile_status=$$?; tail -40 build/signoff/smp_tile.log; \
 	echo "signoff: smp_tile exit $$tile_status"; test $$tile_status -eq 0 || status=1; \
 	test $$build -eq 0 || { echo "signoff: the top build failed"; exit 1; }; \
+	echo "signoff: the own checks run beside the top's sign-off, log in build/signoff/own.log"; \
+	$(MAKE) --no-print-directory -k signoff-own > build/signoff/own.log 2>&1 & own=$$!; \
 	$(call signoff_level,smp_top,$(SIGNOFF_CORES)) || status=1; \
-	$(MAKE) --no-print-directory -k signoff-own || status=1; \
+	wait $$own; own_status=$$?; tail -60 build/signoff/own.log; \
+	echo "signoff: own checks exit $$own_status"; test $$own_status -eq 0 || status=1; \
 	echo "signoff: exit $$status (0 only when both levels pass and every own check passes)"; \
 	exit $$status
 

@@ -272,3 +272,15 @@ Overflow and DRC are blank where the run stopped before global or detailed routi
      - 0
      - 135,618
      - r18_release
+   * - t18
+     - 0ebc3a6 (flow), trial script
+     - ``smp_top``
+     - trial on r17's filled top: fillers removed, a second hold ECO round (3 buffers, its detailed route 287, 275,
+       274, 0 violations), fillers, Vt stage and final report; ``signoff --only slack``
+     - +11.5
+     - 0
+     - +12.03
+     - 0
+     - 0
+     - 135,618
+     - t18_hold_eco_round2

@@ -127,10 +127,14 @@ export VT_READ_SDC = 1
 # between the flow's extraction and sign-off's. In run r15 a bare scan hop at
 # -1.9 ps was mended by a clock cell's Vt instead.
 export HOLD_ECO_MARGIN = 12
-# One round, with a BUFx2 for every 8 ps that an endpoint lacks at FF, each
+# Two rounds, with a BUFx2 for every 8 ps that an endpoint lacks at FF, each
 # counted as 20 ps at SS against the endpoint's setup slack. Each round takes
-# an incremental global route and a detailed route of the changed nets.
-export HOLD_ECO_ROUNDS = 1
+# an extraction, an incremental global route and a detailed route, which moves
+# nets around the new buffers too (run r17's round: 433 nets, 102 of them clock
+# nets, for 336 that it cut), so hold moves on endpoints off the round's list:
+# in r17 three endpoints fell from 12 ps or more to +7.1 to +11.5 ps. The second
+# round buffers those (trial t18: 3 buffers, sign-off hold +12.0 ps at FF).
+export HOLD_ECO_ROUNDS = 2
 export HOLD_ECO_STEP = 8
 export HOLD_ECO_SETUP_STEP = 20
 export PRE_FILLCELL_TCL = $(FLOW_LEVEL)/pre_fill.tcl

@@ -23,7 +23,9 @@ clock leaves get a buffer after the tree, and the last hold fixes are a buffer E
 cell moved for hold. The top's worst hold at FF is +7.07 ps, 2.9 ps short of the tile's order (see the table).
 
 **Release 1.0** is declared on run r18: the RTL, constraints, flow and limits of commit 0ebc3a6, with the documents of
-the commit tagged `v1.0`. See the section Release 1.0.
+the commit tagged `v1.0` (5f64bb2). See the section Release 1.0. The commits after the tag change the flow: the top's
+hold ECO runs a second round (trial t18, `runs/t18_hold_eco_round2.rst`: sign-off hold +12.03 ps at FF on r17's
+database), and `make signoff` runs the own checks beside the top's sign-off. No clean `make signoff` has run them yet.
 
 RTL freeze is declared. The die outline is 695.974 x 319.410 um (2.18:1, 222,301.1 um2), derived in `doc/plan.rst`.
 
@@ -48,7 +50,7 @@ RTL freeze is declared. The die outline is 695.974 x 319.410 um (2.18:1, 222,301
 | Outline goals (`die_area_um2`) | tile at most 7,152 um2, top at most 222,302 um2 | tile 7,151.8 um2, top 222,301 um2; signoff `goals` passes at `--release` at both levels | closed | signoff, run r18 (as r17) |
 | Scan enable timed at sign-off | shift mode, 10 ns, with its port budget | `scan_en` free in both `shift.sdc`, and signoff's timing passes in shift mode at both levels. Scan-enable slack: tile setup +2,252.3 ps at SS, hold +28.8 ps at FF (its database is byte-identical to r15's, on which they were measured); top +2,421.9 ps and +37.8 ps (sign-off's parasitics and shift SDC in OpenSTA); flat +2,360.4 ps and +36.5 ps | closed | runs r16 (tile), r17 (top, flat) |
 | M8 and M9 supply shapes | at most 2 um (the kit's M9.W.5 and M8's maximum width) | 112 shapes on M8 and 112 on M9, widest 2.000 um on the final top; `check_placed.py` fails on r15's grid (3.600 um) | closed | own check, run r18 (as r17) |
-| Top hold at FF without a clock-cell move | about +10 ps, fixed on the data side | +7.07 ps in sign-off (setup +11.4 ps), with 189 ECO buffers ahead of 148 endpoints and no clock cell moved for hold (r15: +0.5 ps with one clock leaf buffer's Vt). The worst endpoint is the write data `wd_in[24]` of `u_bitmap/u_sram_r1_b1`, from the gated register `u_bitmap/g_row[1].row_word[24]`, which the tree clocks 86 ps before the SRAM at FF. It keeps 167.6 ps of setup at SS, so setup does not stop a buffer chain there: it and the next two (+7.8 ps, +11.5 ps) had 12 ps or more when the ECO listed its endpoints, and lost it in the ECO's own placement and detailed route; the ECO runs one round | open (2.9 ps short) | signoff, run r18 (as r17) |
+| Top hold at FF without a clock-cell move | about +10 ps, fixed on the data side | +7.07 ps in sign-off (setup +11.4 ps), with 189 ECO buffers ahead of 148 endpoints and no clock cell moved for hold (r15: +0.5 ps with one clock leaf buffer's Vt). The worst endpoint is the write data `wd_in[24]` of `u_bitmap/u_sram_r1_b1`, from the gated register `u_bitmap/g_row[1].row_word[24]`, which the tree clocks 86 ps before the SRAM at FF. It keeps 167.6 ps of setup at SS, so setup does not stop a buffer chain there: it and the next two (+7.8 ps, +11.5 ps) had 12 ps or more when the ECO listed its endpoints, and lost it in the ECO's own placement and detailed route; the ECO ran one round. A second round on r17's database (trial t18) put one buffer ahead of each of the three and gave +12.03 ps in sign-off's `slack` check (setup +11.47 ps), and the flow now runs two rounds; no clean run has measured it | open at the release (2.9 ps short); +12.03 ps in trial t18 | signoff, run r18 (as r17); `signoff --only slack`, trial t18 |
 | SRAM clock pins after routing | each pair on a leaf of its own, at the register mean | pair leaves between the pins; pair means against the register mean before the Vt tuning -14.7 to +37.2 ps at SS and -16.3 to +6.2 ps at FF, after it -2.5 to +12.0 ps and -12.4 to -1.7 ps (r15, one SRAM each: -13.5 to +19.1, -2.6 to +14.5). The tuning's own window is 10 ps; one pair (`clkleaf_sram_4`) ends 12.0 ps after the mean at SS and 12.4 ps before it at FF. No Vt step of its clock cells fits both: from -0.7 and -16.3 ps, FF needs at least +6.3 ps and SS takes at most +10.7 ps, and the tuning's steps moved SS about three times as far as FF (+12.7 and +3.9 ps for its leaf buffer) | closed (in place and reported; one pair outside the tuning's 10 ps window, for the reason given) | flow, run r18 (as r17) |
 | Static IR drop, top share | 1.6% per rail | VDD 0.532%, VSS 1.156% at the bumps on the 2 um straps, each tile at the power of its own run (estimate: the SRAM has a typical view only; r15 on 3.6 um straps: 0.627%, 1.029%) | closed | signoff ir, run r18 (as r17) |
 | Tile setup and hold, routed, every mode and corner | no negative slack | setup +16.0 ps (SS) after Vt recovery, hold +10.0 ps (FF) | closed | signoff, run r18 (as r17 and r15) |
@@ -85,9 +87,11 @@ Known weaknesses, besides the open rows above:
   (r15: 644).
 - The hold ECO on the routed top needs a detailed route with every net's guides, which took 58 minutes with its
   extraction and SRAM clock tuning in run r17 for 189 buffers (with only the changed nets' guides the router stalled
-  at about 580 violations in trial r16). It runs one round: three endpoints that it had not listed came out of its
-  placement and detailed route under its 12 ps margin (+7.07 ps at worst in sign-off), and it runs ahead of the Vt
-  stage, whose setup fixes can take some of that margin back.
+  at about 580 violations in trial r16). Its detailed route also moves nets that it did not cut (433 in r17's round,
+  102 of them clock nets), so hold moves on endpoints off its list: in release 1.0, which ran one round, three
+  endpoints came out under its 12 ps margin (+7.07 ps at worst in sign-off). The flow now runs a second round for
+  those, at the cost of another detailed route of the whole die (trial t18). The ECO runs ahead of the Vt stage, whose
+  setup fixes can take some of its margin back.
 - On the routed top of r16 and r17 the worst hold at FF before the ECO was an SRAM write-data input (-12.9 ps, -7.2 ps
   after the SRAM clock tuning), launched from a gated register that the tree clocks 54 ps before the mean, and the worst
   setup an SRAM write enable (-36.9 ps, -25.3 ps after the tuning), which the Vt stage has to mend.
@@ -153,7 +157,7 @@ You need the machine's `signoff` command (the project's sign-off), OpenROAD-flow
 | `make tile-place`, `make top-place` | Flow of a level to detailed placement (also `-synth`, `-floorplan`, `-cts`, `-route`, `-final`) |
 | `make top-ir` | Static IR drop of the placed top at the bumps |
 | `make early` | `signoff --early` on the placed tile and the synthesized top |
-| `make signoff` | Both levels from a clean checkout to GDS (the routed top's ECO and Vt recovery included), at each level a `signoff --record` run of the checks that give the recorded figures, then `signoff --release`, then the own checks: reset simulation, mutant proofs, flat timing, scan shift, utilization, channels and strap widths, Vt mix |
+| `make signoff` | Both levels from a clean checkout to GDS (the routed top's ECO and Vt recovery included), at each level a `signoff --record` run of the checks that give the recorded figures, then `signoff --release`; the tile's sign-off runs beside the top's build and the own checks beside the top's sign-off (log in `build/signoff/own.log`): reset simulation, mutant proofs, flat timing, scan shift, utilization, channels and strap widths, Vt mix |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF, plain SDC per mode and corner (checked against sign-off) and the Vt-mix report of both levels in `build/handoff/` |
 | `make ci` | Everything that continuous integration runs |
 
