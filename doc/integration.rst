@@ -18,7 +18,7 @@ Hand-off views
 
 ``make handoff`` writes the views of both levels from their routed databases into ``build/handoff/smp_top/`` and
 ``build/handoff/smp_tile/``. The top is built on the routed tile's views, as in ``make signoff``. The views of the
-release come from run r17's databases (``make handoff`` on run r17's tree), which r18's equal byte for byte.
+release come from ``make handoff`` on run r18's tree; they are byte-identical to those of run r17's tree.
 
 .. list-table::
    :header-rows: 1

@@ -98,8 +98,17 @@ Every figure of run r17's record is this run's too; the main ones:
    * - Scan shift (own check)
      - tile 8 chains, 3,994 flops; top with the tiles' netlists 8 chains, 70,645 flops
 
+Hand-off
+--------
+
+``make handoff`` ran on this tree after the make (15.9 minutes, exit 0, beside a CI run). Each plain SDC, read in a
+fresh OpenSTA session with the hand-off netlist, Liberty and SPEF alone, gave sign-off's worst setup and hold to
+0.000 ps (8 of 8): tile +15.990 / +10.033 ps, top +11.386 / +7.069 ps, scan enable at SS tile +2,252.320 ps and top
++2,421.885 ps. The views (Liberty of each corner, LEF, netlist, plain SDC) and both Vt-mix reports are byte-identical
+to run r17's, so ``runs/r17_vt_mix.rst`` is this run's excerpt too; the GDS and SPEF differ in their bytes, as in r17
+(not compared further).
+
 What was not run
 ----------------
 
-``make handoff`` was not run on this tree; the hand-off views and the Vt-mix excerpt of the release are run r17's,
-whose final databases this run's equal byte for byte. The layout pictures are r17's and r15's for the same reason.
+The layout pictures are r17's and r15's, since the databases are the same.

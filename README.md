@@ -72,7 +72,7 @@ RTL freeze is declared. The die outline is 695.974 x 319.410 um (2.18:1, 222,301
 | Flat timing of the hierarchy | no negative slack | func SS setup +10.6 ps, func FF hold +7.1 ps (149,497 endpoints); shift setup +2,360.4 ps, hold +7.1 ps (221,093 endpoints, `scan_en` timed) (r15: +6.3 ps, +0.5 ps) | closed | own check, run r18 (as r17) |
 | Four-state reset simulation | no control output unknown | tile and top pass | closed | own check, run r18 (as r17) |
 | `make signoff` from a clean checkout | every level and own check passes, with `--release` | commit 0ebc3a6 from a clean clone in 293.6 minutes: SIGNOFF PASS with `--release` at both levels (28 and 30 checks), every own check passes, exit 0 (r17 at 9fb98db: the same build with 8194dfb's sign-off calls by hand; r15 at 7e5b0dd: SIGNOFF PASS without `--release`) | closed | run r18, `runs/signoff.csv` recorded from it |
-| Hand-off views of both levels | GDS, LEF, Liberty, netlist, SPEF, plain SDC, Vt-mix report by make | written to `build/handoff/` by `make handoff` on run r17's tree in 16.3 minutes: the views one corner a session, with slew-indexed checks; the top's mean clock arrival in its views 912.3, 707.3 and 588.2 ps at SS, TT and FF. The plain SDC of each level, mode and corner, read in a fresh OpenSTA session with the hand-off netlist, Liberty and SPEF alone, gave sign-off's worst setup and hold to 0.000 ps in 8 of 8 cases. Vt-mix report (`runs/r17_vt_mix.rst`): tile 0.0791 to 0.0113 mW, top's own cells 0.0794 to 0.0199 mW, whole design 2.634 to 1.490 mW at TT (estimate) | closed | run r17 |
+| Hand-off views of both levels | GDS, LEF, Liberty, netlist, SPEF, plain SDC, Vt-mix report by make | written to `build/handoff/` by `make handoff` on run r17's tree in 16.3 minutes: the views one corner a session, with slew-indexed checks; the top's mean clock arrival in its views 912.3, 707.3 and 588.2 ps at SS, TT and FF. The plain SDC of each level, mode and corner, read in a fresh OpenSTA session with the hand-off netlist, Liberty and SPEF alone, gave sign-off's worst setup and hold to 0.000 ps in 8 of 8 cases. Vt-mix report (`runs/r17_vt_mix.rst`): tile 0.0791 to 0.0113 mW, top's own cells 0.0794 to 0.0199 mW, whole design 2.634 to 1.490 mW at TT (estimate) ; on run r18's tree again in 15.9 minutes, 8 of 8 at 0.000 ps, views and Vt-mix reports byte-identical to r17's | closed | runs r17 and r18 |
 
 Estimates that rest on the typical-only SRAM view or on the placed tile's views are marked as such in the run records.
 Coverage runs in CI from the freeze on.
@@ -120,9 +120,9 @@ Makefile of commit 0ebc3a6, whose `make signoff` from a clean clone with an empt
 - Own checks of the same make: flat timing, scan shift through every chain of both levels, the four-state reset
   simulation, `check_placed.py` on both final databases, the Vt mix of both levels and the formal mutant proofs.
 - Hand-off: `make handoff` writes the GDS, LEF, Liberty (one corner a session), netlist, SPEF, plain SDC per level,
-  mode and corner, and the Vt-mix report of both levels into `build/handoff/`, from the final databases. It ran on
-  run r17's tree, whose final databases r18's equal byte for byte: the plain SDC agreed with sign-off to 0.000 ps in 8
-  of 8 cases, and `runs/r17_vt_mix.rst` holds the excerpt of both Vt-mix reports. The notes for chip integration are
+  mode and corner, and the Vt-mix report of both levels into `build/handoff/`, from the final databases. On r18's
+  tree (15.9 minutes) the plain SDC agreed with sign-off to 0.000 ps in 8 of 8 cases, and the views and Vt-mix reports
+  are byte-identical to r17's, so `runs/r17_vt_mix.rst` is the release's excerpt. The notes for chip integration are
   in `doc/integration.rst`.
 - Closed: every sign-off check at both levels with `--release`, the outline goals, scan-enable timing, strap widths,
   the SRAM pair leaves, the Vt shares and every own check.
