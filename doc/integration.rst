@@ -543,12 +543,14 @@ Known limits
 These margins are thin or are not yet checked on the current commit:
 
 - The figures of this guide come from run r17, whose build was ``make signoff`` of commit 9fb98db and whose sign-off
-  calls were those of commit 8194dfb, and from runs r15 and r16 where named. No single ``make signoff`` of one commit
-  has yet passed with ``--release``, so release 1.0 is not declared.
+  calls were those of commit 8194dfb, and from runs r15 and r16 where named. Run r18, the release run of commit
+  0ebc3a6, gave databases byte-identical to r17's.
 - The last hold fixes are a buffer ECO on the routed top, ahead of the Vt stage, in one round. In run r17 sign-off
   reads +7.07 ps of hold at FF, at the write data ``wd_in[24]`` of ``u_bitmap/u_sram_r1_b1``; that endpoint and two
   more came out of the ECO's placement and detailed route under its 12 ps margin without having been on its list. In
-  run r15 the margin was +0.5 ps, on a scan hop mended by a clock leaf buffer's Vt.
+  run r15 the margin was +0.5 ps, on a scan hop mended by a clock leaf buffer's Vt. After the release, run r19
+  (commit 609fac3) ran a second ECO round, one buffer ahead of each of those three endpoints, and sign-off read
+  +12.16 ps of hold at FF; no views of that build are handed off.
 - The worst data slew at SS was 298.7 ps against the limit of 320 ps in run r17, at
   ``u_wgt_in/g_west[4].column_data[31]`` D.
 - DRC ran on the 448 windows of 2,240 that the tool draws, with no marker there, and not on the whole die.

@@ -156,7 +156,10 @@ tiles, the 129.870 um spine and two 1.890 um margins, so the die is 695.974 x 31
 Release 1.0 is declared on run r18, tag ``v1.0``: the RTL, constraints, flow and limits of commit 0ebc3a6, whose
 ``make signoff`` from a clean checkout gave SIGNOFF PASS with ``--release`` at both levels (28 checks for
 ``smp_tile``, 30 for ``smp_top``) and passed every own check. The tag adds changes to documents alone. What is closed
-and open at the release is listed in the README's section Release 1.0.
+and open at the release is listed in the README's section Release 1.0. Run r19, ``make signoff`` of commit 609fac3
+after the tag, whose build differs only by a second hold ECO round on the routed top, gave SIGNOFF PASS with
+``--release`` at both levels and passed every own check, with the top's hold at FF at +12.16 ps; no release is declared
+on it.
 
 .. list-table::
    :header-rows: 1

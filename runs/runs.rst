@@ -284,3 +284,16 @@ Overflow and DRC are blank where the run stopped before global or detailed routi
      - 0
      - 135,618
      - t18_hold_eco_round2
+   * - r19
+     - 609fac3
+     - both
+     - ``make signoff`` from a clean checkout, 382.9 minutes: ``smp_tile`` SIGNOFF PASS (28 checks) and ``smp_top``
+       SIGNOFF PASS (30 checks), both with ``--release``, every own check passes, exit 0; two hold ECO rounds on the
+       routed top (192 buffers)
+     - +11.38
+     - 0
+     - +12.16
+     - 0
+     - 0
+     - 135,618
+     - r19_make_signoff

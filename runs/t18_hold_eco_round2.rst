@@ -79,3 +79,6 @@ r18, which ran one round). No clean ``make signoff`` has run it yet, and this tr
 ``slack``. The round costs one more extraction and a detailed route of the whole die in the fill stage, about 45 to 60
 minutes at 8 threads, so a clean ``make signoff`` would take about 5.5 hours against r18's 4.9. The same commit lets
 the own checks run beside the top's sign-off, which saves their 16 minutes.
+
+Run r19 (``runs/r19_make_signoff.rst``) is that clean ``make signoff``: 382.9 minutes, SIGNOFF PASS with ``--release``
+at both levels, sign-off hold +12.158 ps at FF on the same endpoint as this trial's.

@@ -10,22 +10,24 @@ of one hardened tile (`smp_tile`) around a top level (`smp_top`) with ten SRAMs,
 The picture is drawn by `scripts/layout_png.py` from r17's final top. The routed tile of run r15 (byte-identical to
 r17's) is in `runs/smp_tile_layout.png`, the placed top in `runs/smp_top_placed.png`.
 
-Run r18 (`runs/r18_release.rst`) is `make signoff` from a clean clone of commit 0ebc3a6 with an empty `build/`
+Run r19 (`runs/r19_make_signoff.rst`) is `make signoff` from a clean clone of commit 609fac3 with an empty `build/`
 folder: both levels built to GDS, `signoff --release` at both levels, SIGNOFF PASS for `smp_tile` (28 checks) and for
-`smp_top` (30 checks), every own check passed, and the make ended with exit 0. Its databases are byte-identical to
-those of run r17 (`runs/r17_closure_signoff.rst`, commit 9fb98db with 8194dfb's sign-off calls by hand), so r17's
-sign-off and own-check figures are r18's too. `runs/signoff.csv` holds r18's recorded figures. Run r15 (commit 7e5b0dd,
-`runs/r15_make_signoff.rst`) is the earlier clean sign-off, before the closure changes.
+`smp_top` (30 checks), every own check passed, and the make ended with exit 0 after 382.9 minutes. Commit 609fac3 has release 1.0's
+RTL, constraints and limits; its flow runs the top's hold ECO in two rounds, and its `make signoff` runs the own checks
+beside the top's sign-off. The top's worst hold at FF is +12.16 ps (release 1.0: +7.07 ps), setup +11.38 ps at SS.
+`runs/signoff.csv` holds r19's recorded figures. Run r18 (`runs/r18_release.rst`, commit 0ebc3a6) is the release run
+of release 1.0, and its databases are byte-identical to those of run r17 (`runs/r17_closure_signoff.rst`); run r15
+(commit 7e5b0dd, `runs/r15_make_signoff.rst`) is the earlier clean sign-off, before the closure changes.
 
-The closure changes are in this run: shift mode times `scan_en` at both levels, the M8 and M9 supply shapes are at most
-2 um wide, each SRAM pair has a clock leaf of its own that is tuned by Vt on the routed wires, bare scan hops across
-clock leaves get a buffer after the tree, and the last hold fixes are a buffer ECO on the routed top, with no clock
-cell moved for hold. The top's worst hold at FF is +7.07 ps, 2.9 ps short of the tile's order (see the table).
+The closure changes are in both runs: shift mode times `scan_en` at both levels, the M8 and M9 supply shapes are at
+most 2 um wide, each SRAM pair has a clock leaf of its own that is tuned by Vt on the routed wires, bare scan hops
+across clock leaves get a buffer after the tree, and the last hold fixes are a buffer ECO on the routed top, with no
+clock cell moved for hold.
 
 **Release 1.0** is declared on run r18: the RTL, constraints, flow and limits of commit 0ebc3a6, with the documents of
-the commit tagged `v1.0` (5f64bb2). See the section Release 1.0. The commits after the tag change the flow: the top's
-hold ECO runs a second round (trial t18, `runs/t18_hold_eco_round2.rst`: sign-off hold +12.03 ps at FF on r17's
-database), and `make signoff` runs the own checks beside the top's sign-off. No clean `make signoff` has run them yet.
+the commit tagged `v1.0` (5f64bb2). See the section Release 1.0. Run r19 measured the commits after the tag, whose only
+change to the build is the second hold ECO round and the order of the own checks in `make signoff`; no release has been
+declared on it, and `make handoff` has not run on its tree.
 
 RTL freeze is declared. The die outline is 695.974 x 319.410 um (2.18:1, 222,301.1 um2), derived in `doc/plan.rst`.
 
@@ -47,31 +49,31 @@ RTL freeze is declared. The die outline is 695.974 x 319.410 um (2.18:1, 222,301
 | Tile utilization | 62% | 61.9% (outline from area) | closed | run r03 |
 | Tile channels | at most 12 um | 9.976 to 10.024 um | closed | run r03 |
 | Die outline | about 2.2:1 | 695.974 x 319.410 um (2.18:1) | closed | run r03 |
-| Outline goals (`die_area_um2`) | tile at most 7,152 um2, top at most 222,302 um2 | tile 7,151.8 um2, top 222,301 um2; signoff `goals` passes at `--release` at both levels | closed | signoff, run r18 (as r17) |
+| Outline goals (`die_area_um2`) | tile at most 7,152 um2, top at most 222,302 um2 | tile 7,151.8 um2, top 222,301 um2; signoff `goals` passes at `--release` at both levels | closed | signoff, run r19 (as r18 and r17) |
 | Scan enable timed at sign-off | shift mode, 10 ns, with its port budget | `scan_en` free in both `shift.sdc`, and signoff's timing passes in shift mode at both levels. Scan-enable slack: tile setup +2,252.3 ps at SS, hold +28.8 ps at FF (its database is byte-identical to r15's, on which they were measured); top +2,421.9 ps and +37.8 ps (sign-off's parasitics and shift SDC in OpenSTA); flat +2,360.4 ps and +36.5 ps | closed | runs r16 (tile), r17 (top, flat) |
-| M8 and M9 supply shapes | at most 2 um (the kit's M9.W.5 and M8's maximum width) | 112 shapes on M8 and 112 on M9, widest 2.000 um on the final top; `check_placed.py` fails on r15's grid (3.600 um) | closed | own check, run r18 (as r17) |
-| Top hold at FF without a clock-cell move | about +10 ps, fixed on the data side | +7.07 ps in sign-off (setup +11.4 ps), with 189 ECO buffers ahead of 148 endpoints and no clock cell moved for hold (r15: +0.5 ps with one clock leaf buffer's Vt). The worst endpoint is the write data `wd_in[24]` of `u_bitmap/u_sram_r1_b1`, from the gated register `u_bitmap/g_row[1].row_word[24]`, which the tree clocks 86 ps before the SRAM at FF. It keeps 167.6 ps of setup at SS, so setup does not stop a buffer chain there: it and the next two (+7.8 ps, +11.5 ps) had 12 ps or more when the ECO listed its endpoints, and lost it in the ECO's own placement and detailed route; the ECO ran one round. A second round on r17's database (trial t18) put one buffer ahead of each of the three and gave +12.03 ps in sign-off's `slack` check (setup +11.47 ps), and the flow now runs two rounds; no clean run has measured it | open at the release (2.9 ps short); +12.03 ps in trial t18 | signoff, run r18 (as r17); `signoff --only slack`, trial t18 |
-| SRAM clock pins after routing | each pair on a leaf of its own, at the register mean | pair leaves between the pins; pair means against the register mean before the Vt tuning -14.7 to +37.2 ps at SS and -16.3 to +6.2 ps at FF, after it -2.5 to +12.0 ps and -12.4 to -1.7 ps (r15, one SRAM each: -13.5 to +19.1, -2.6 to +14.5). The tuning's own window is 10 ps; one pair (`clkleaf_sram_4`) ends 12.0 ps after the mean at SS and 12.4 ps before it at FF. No Vt step of its clock cells fits both: from -0.7 and -16.3 ps, FF needs at least +6.3 ps and SS takes at most +10.7 ps, and the tuning's steps moved SS about three times as far as FF (+12.7 and +3.9 ps for its leaf buffer) | closed (in place and reported; one pair outside the tuning's 10 ps window, for the reason given) | flow, run r18 (as r17) |
-| Static IR drop, top share | 1.6% per rail | VDD 0.532%, VSS 1.156% at the bumps on the 2 um straps, each tile at the power of its own run (estimate: the SRAM has a typical view only; r15 on 3.6 um straps: 0.627%, 1.029%) | closed | signoff ir, run r18 (as r17) |
-| Tile setup and hold, routed, every mode and corner | no negative slack | setup +16.0 ps (SS) after Vt recovery, hold +10.0 ps (FF) | closed | signoff, run r18 (as r17 and r15) |
+| M8 and M9 supply shapes | at most 2 um (the kit's M9.W.5 and M8's maximum width) | 112 shapes on M8 and 112 on M9, widest 2.000 um on the final top (r19); `check_placed.py` fails on r15's grid (3.600 um) | closed | own check, run r19 |
+| Top hold at FF without a clock-cell move | about +10 ps, fixed on the data side | +12.16 ps in sign-off (setup +11.38 ps), at `u_req_parse/seed[6]` from `u_req_parse/g_row[0].seed_value[6]`, with 192 ECO buffers in two rounds and no clock cell moved for hold (release 1.0, one round: +7.07 ps; r15: +0.5 ps with one clock leaf buffer's Vt). Round 1 put 189 buffers ahead of 148 endpoints; its own placement and detailed route took three endpoints that had been listed with 12 ps or more under the margin again (the write data `wd_in[24]` of `u_bitmap/u_sram_r1_b1` at +7.1 ps, from a gated register that the tree clocks 86 ps before the SRAM at FF), and round 2 put one buffer ahead of each of the three (flow: hold +12.2 ps after the ECO and after the Vt stage) | closed | signoff, run r19 (commit 609fac3) |
+| SRAM clock pins after routing | each pair on a leaf of its own, at the register mean | pair leaves between the pins; pair means against the register mean before the Vt tuning -14.7 to +37.2 ps at SS and -16.3 to +6.2 ps at FF, after it -2.5 to +12.0 ps and -12.4 to -1.7 ps (r15, one SRAM each: -13.5 to +19.1, -2.6 to +14.5). The tuning's own window is 10 ps; one pair (`clkleaf_sram_4`) ends 12.0 ps after the mean at SS and 12.4 ps before it at FF. No Vt step of its clock cells fits both: from -0.7 and -16.3 ps, FF needs at least +6.3 ps and SS takes at most +10.7 ps, and the tuning's steps moved SS about three times as far as FF (+12.7 and +3.9 ps for its leaf buffer) | closed (in place and reported; one pair outside the tuning's 10 ps window, for the reason given) | flow, run r19 (as r18 and r17) |
+| Static IR drop, top share | 1.6% per rail | VDD 0.532%, VSS 1.156% at the bumps on the 2 um straps, each tile at the power of its own run (estimate: the SRAM has a typical view only; r15 on 3.6 um straps: 0.627%, 1.029%) | closed | signoff ir, run r19 (as r18 and r17) |
+| Tile setup and hold, routed, every mode and corner | no negative slack | setup +16.0 ps (SS) after Vt recovery, hold +10.0 ps (FF) | closed | signoff, run r19 (as r18, r17 and r15) |
 | Tile clock | slew at most 60 ps at TT, port registers within 55 ps | 28.3 ps, 16.5 ps | closed (tile) | signoff, run r02 |
-| Tile routing, DRC, LVS, equivalence, gate simulation, IR, mutants | signoff | SIGNOFF PASS with `--release`, 28 checks; IR 0.198% | closed | signoff, run r18 (as r17) |
+| Tile routing, DRC, LVS, equivalence, gate simulation, IR, mutants | signoff | SIGNOFF PASS with `--release`, 28 checks; IR 0.198% | closed | signoff, run r19 (as r18 and r17) |
 | Tile static IR drop | 0.4% | 0.21% | closed (tile) | signoff, run r02 |
 | Top clock tree | groups balanced, hold repairable | groups within 21.5 ps at SS and 28.7 ps at FF, 348 delay cells, 656 leaf buffers moved to their registers and 47 added; trunk in the row band, whose global-route estimate put the register mean 22 ps after the tree's (r12: 153 ps); setup -21.6 ps, hold +6.8 ps before 1,327 mend buffers | closed | run r14 (commit 78860ea); r15's tree is byte-identical |
-| Top routing and GDS | no overflow, no DRC marker | global route 0 overflow in 36 minutes with its repair, detailed route 0 violations in 73 minutes, the hold ECO's detailed route 0 violations after five passes; signoff routing, DRC (448 of 2,240 windows, drawn by the tool), LVS (metal traced to the cells' pins) and equivalence pass | closed | signoff, run r18 (as r17) |
-| Top setup and hold, routed, every mode and corner | no negative slack | setup +11.4 ps at SS, hold +7.07 ps at FF, in both modes at every corner (r15: +12.0 ps, +0.5 ps) | closed | signoff, run r18 (as r17) |
-| Top slew, capacitance, port buffers | signoff electrical | 0 pins over; worst slew 298.7 ps at SS (limit 320; r15: 312.9 ps), worst capacitance 13.66 fF at FF | closed | signoff, run r18 (as r17) |
-| Top full signoff | SIGNOFF PASS with `--release` | SIGNOFF PASS with `--release`, 30 checks, 178.69 mW at TT (estimate: the SRAM has a typical view only) | closed | signoff, run r18 (as r17) |
-| Top clock slew | at most 60 ps at TT | 29.3 ps, 0 of 6,869 pins over (r15: 26.4 ps) | closed | signoff, run r18 (as r17) |
-| Top port skew | port registers within 55.5 ps of the mean at every corner | 35.0 ps at SS, 33.1 ps at TT and at FF (r15: 37.8, 34.3, 31.4 ps) | closed | signoff, run r18 (as r17) |
+| Top routing and GDS | no overflow, no DRC marker | global route 0 overflow in 38 minutes with its repair, detailed route 0 violations in 72 minutes, the hold ECO's detailed routes 0 violations after five passes (round 1) and three passes (round 2); signoff routing, DRC (448 of 2,240 windows, drawn by the tool), LVS (metal traced to the cells' pins) and equivalence pass | closed | signoff, run r19 (commit 609fac3) |
+| Top setup and hold, routed, every mode and corner | no negative slack | setup +11.38 ps at SS, hold +12.16 ps at FF, in both modes at every corner (release 1.0: +11.39 ps, +7.07 ps; r15: +12.0 ps, +0.5 ps) | closed | signoff, run r19 (commit 609fac3) |
+| Top slew, capacitance, port buffers | signoff electrical | 0 pins over; worst slew 298.7 ps at SS (limit 320; r15: 312.9 ps), worst capacitance 13.66 fF at FF | closed | signoff, run r19 (as r18 and r17) |
+| Top full signoff | SIGNOFF PASS with `--release` | SIGNOFF PASS with `--release`, 30 checks, 178.70 mW at TT (estimate: the SRAM has a typical view only) | closed | signoff, run r19 (commit 609fac3) |
+| Top clock slew | at most 60 ps at TT | 29.3 ps, 0 of 6,869 pins over (r15: 26.4 ps) | closed | signoff, run r19 (as r18 and r17) |
+| Top port skew | port registers within 55.5 ps of the mean at every corner | 35.0 ps at SS, 33.1 ps at TT and at FF (r15: 37.8, 34.3, 31.4 ps) | closed | signoff, run r19 (as r18 and r17) |
 | Top with the routed tile's views, setup at placement | at least -56 ps | +77.0 ps | closed | `make top-place TILE_VIEW_STAGE=final` |
-| Vt mix after recovery, tile | SLVT at most 25%, RVT at least 35% | 0.60% SLVT, 83.61% RVT, 0.0113 mW leakage at TT | closed | own check, run r18 (as r17 and r15) |
-| Vt mix after recovery, top | SLVT at most 25%, RVT at least 35% | 0.91% SLVT, 88.77% RVT of 53,013 cells (from 13.0% and 69.3%), 1.3089 mW leakage at TT (r15: 0.90%, 89.30%, 1.3082 mW) | closed | own check, run r18 (as r17) |
-| Scan shift through every chain | every chain | tile: 8 chains, 3,994 flops, on the final netlist; top with the tiles' final netlists: 8 chains, 70,645 flops | closed | own check, run r18 (as r17) |
-| Top utilization, pins, supply layers, chains (`check_placed.py`) | the plan's | 56 of 56 items pass on the final top, 28 of 28 on the final tile | closed | own check, run r18 (as r17) |
-| Flat timing of the hierarchy | no negative slack | func SS setup +10.6 ps, func FF hold +7.1 ps (149,497 endpoints); shift setup +2,360.4 ps, hold +7.1 ps (221,093 endpoints, `scan_en` timed) (r15: +6.3 ps, +0.5 ps) | closed | own check, run r18 (as r17) |
-| Four-state reset simulation | no control output unknown | tile and top pass | closed | own check, run r18 (as r17) |
-| `make signoff` from a clean checkout | every level and own check passes, with `--release` | commit 0ebc3a6 from a clean clone in 293.6 minutes: SIGNOFF PASS with `--release` at both levels (28 and 30 checks), every own check passes, exit 0 (r17 at 9fb98db: the same build with 8194dfb's sign-off calls by hand; r15 at 7e5b0dd: SIGNOFF PASS without `--release`) | closed | run r18, `runs/signoff.csv` recorded from it |
+| Vt mix after recovery, tile | SLVT at most 25%, RVT at least 35% | 0.60% SLVT, 83.61% RVT, 0.0113 mW leakage at TT | closed | own check, run r19 (as r18, r17 and r15) |
+| Vt mix after recovery, top | SLVT at most 25%, RVT at least 35% | 0.91% SLVT, 88.78% RVT of 53,016 cells (from 13.0% and 69.3%), 1.3089 mW leakage at TT (release 1.0: 0.91%, 88.77% of 53,013; r15: 0.90%, 89.30%, 1.3082 mW) | closed | own check, run r19 (commit 609fac3) |
+| Scan shift through every chain | every chain | tile: 8 chains, 3,994 flops, on the final netlist; top with the tiles' final netlists: 8 chains, 70,645 flops | closed | own check, run r19 |
+| Top utilization, pins, supply layers, chains (`check_placed.py`) | the plan's | 56 of 56 items pass on the final top, 28 of 28 on the final tile | closed | own check, run r19 |
+| Flat timing of the hierarchy | no negative slack | func SS setup +10.6 ps, func FF hold +10.0 ps (149,497 endpoints); shift setup +2,360.4 ps, hold +10.0 ps (221,093 endpoints, `scan_en` timed: setup +2,360.4 ps at SS, hold +36.5 ps at FF) (release 1.0: +10.6 ps, +7.1 ps; r15: +6.3 ps, +0.5 ps) | closed | own check, run r19 (commit 609fac3) |
+| Four-state reset simulation | no control output unknown | tile and top pass | closed | own check, run r19 |
+| `make signoff` from a clean checkout | every level and own check passes, with `--release` | commit 609fac3 from a clean clone in 382.9 minutes: SIGNOFF PASS with `--release` at both levels (28 and 30 checks), every own check passes, exit 0 (r18 at 0ebc3a6, release 1.0: the same with one hold ECO round, 293.6 minutes; r17 at 9fb98db: the same build with 8194dfb's sign-off calls by hand; r15 at 7e5b0dd: SIGNOFF PASS without `--release`) | closed | run r19, `runs/signoff.csv` recorded from it |
 | Hand-off views of both levels | GDS, LEF, Liberty, netlist, SPEF, plain SDC, Vt-mix report by make | written to `build/handoff/` by `make handoff` on run r17's tree in 16.3 minutes: the views one corner a session, with slew-indexed checks; the top's mean clock arrival in its views 912.3, 707.3 and 588.2 ps at SS, TT and FF. The plain SDC of each level, mode and corner, read in a fresh OpenSTA session with the hand-off netlist, Liberty and SPEF alone, gave sign-off's worst setup and hold to 0.000 ps in 8 of 8 cases. Vt-mix report (`runs/r17_vt_mix.rst`): tile 0.0791 to 0.0113 mW, top's own cells 0.0794 to 0.0199 mW, whole design 2.634 to 1.490 mW at TT (estimate) ; on run r18's tree again in 15.9 minutes, 8 of 8 at 0.000 ps, views and Vt-mix reports byte-identical to r17's | closed | runs r17 and r18 |
 
 Estimates that rest on the typical-only SRAM view or on the placed tile's views are marked as such in the run records.
@@ -85,13 +87,15 @@ Known weaknesses, besides the open rows above:
 - Hold repair stalled on single endpoints after the tree (run r10: 24 minutes in one repair), and a mend puts one hold
   buffer ahead of each endpoint left under the margin. In run r17 the global route's hold repair added 1,828 buffers
   (r15: 644).
-- The hold ECO on the routed top needs a detailed route with every net's guides, which took 58 minutes with its
-  extraction and SRAM clock tuning in run r17 for 189 buffers (with only the changed nets' guides the router stalled
-  at about 580 violations in trial r16). Its detailed route also moves nets that it did not cut (433 in r17's round,
-  102 of them clock nets), so hold moves on endpoints off its list: in release 1.0, which ran one round, three
-  endpoints came out under its 12 ps margin (+7.07 ps at worst in sign-off). The flow now runs a second round for
-  those, at the cost of another detailed route of the whole die (trial t18). The ECO runs ahead of the Vt stage, whose
-  setup fixes can take some of its margin back.
+- The hold ECO on the routed top needs a detailed route with every net's guides for each round (with only the changed
+  nets' guides the router stalled at about 580 violations in trial r16). Its detailed route also moves nets that it
+  did not cut (433 in r17's round, 102 of them clock nets), so hold moves on endpoints off its list: in release 1.0,
+  which ran one round, three endpoints came out under its 12 ps margin (+7.07 ps at worst in sign-off). The flow now
+  runs a second round for those (run r19: 3 buffers, +12.16 ps in sign-off), and the fill stage took 102 minutes with
+  two rounds (r18: 47 minutes with one, on a machine about 15% faster). A round's own route can again leave endpoints under the margin, and the flow stops after two
+  rounds. The ECO runs ahead of the Vt stage, whose setup fixes can take some of its margin back (none in r19).
+- `make handoff` makes ORFS's `finish` target merge the top's GDS again, so it must not run while sign-off reads the
+  GDS (run r19).
 - On the routed top of r16 and r17 the worst hold at FF before the ECO was an SRAM write-data input (-12.9 ps, -7.2 ps
   after the SRAM clock tuning), launched from a gated register that the tree clocks 54 ps before the mean, and the worst
   setup an SRAM write enable (-36.9 ps, -25.3 ps after the tuning), which the Vt stage has to mend.
@@ -126,8 +130,9 @@ Makefile of commit 0ebc3a6, whose `make signoff` from a clean clone with an empt
   in `doc/integration.rst`.
 - Closed: every sign-off check at both levels with `--release`, the outline goals, scan-enable timing, strap widths,
   the SRAM pair leaves, the Vt shares and every own check.
-- Open: the top's hold at FF is +7.07 ps against the tile's order of +10 ps (see the table); the known weaknesses
-  below.
+- Open at the release: the top's hold at FF is +7.07 ps against the tile's order of +10 ps; the known weaknesses
+  above. Run r19, on the commits after the tag, gives +12.16 ps with a second ECO round (see the table); its build is
+  not part of release 1.0.
 
 ## Layout of the repository
 
