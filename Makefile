@@ -2,6 +2,9 @@
 
 SHELL := /bin/bash
 SIGNOFF_CORES ?= 10
+
+# Threads of the layout flow. Results repeat exactly only at the same count.
+FLOW_CORES ?= 14
 TILE_PLACED = build/smp_tile/results/asap7/smp_tile/base/3_place.odb
 TOP_SYNTH = build/smp_top/results/asap7/smp_top/base/1_2_yosys.v
 
@@ -111,10 +114,10 @@ signoff_level = signoff run signoff/$(1).toml --record --only $(SIGNOFF_RECORD_C
 
 signoff:
 	@mkdir -p build/signoff; status=0; \
-	$(MAKE) --no-print-directory tile-views ORFS_NUM_CORES=8 || exit 1; \
+	$(MAKE) --no-print-directory tile-views ORFS_NUM_CORES=$(FLOW_CORES) || exit 1; \
 	echo "signoff: smp_tile sign-off runs beside the top build, log in build/signoff/smp_tile.log"; \
 	{ $(call signoff_level,smp_tile,4); } > build/signoff/smp_tile.log 2>&1 & tile=$$!; \
-	$(MAKE) --no-print-directory top-final TILE_VIEW_STAGE=final ORFS_NUM_CORES=8; build=$$?; \
+	$(MAKE) --no-print-directory top-final TILE_VIEW_STAGE=final ORFS_NUM_CORES=$(FLOW_CORES); build=$$?; \
 	wait $$tile; tile_status=$$?; tail -40 build/signoff/smp_tile.log; \
 	echo "signoff: smp_tile exit $$tile_status"; test $$tile_status -eq 0 || status=1; \
 	test $$build -eq 0 || { echo "signoff: the top build failed"; exit 1; }; \
@@ -127,8 +130,8 @@ signoff:
 	exit $$status
 
 signoff-build:
-	$(MAKE) --no-print-directory tile-views ORFS_NUM_CORES=8
-	$(MAKE) --no-print-directory top-final TILE_VIEW_STAGE=final ORFS_NUM_CORES=8
+	$(MAKE) --no-print-directory tile-views ORFS_NUM_CORES=$(FLOW_CORES)
+	$(MAKE) --no-print-directory top-final TILE_VIEW_STAGE=final ORFS_NUM_CORES=$(FLOW_CORES)
 
 signoff-levels:
 	$(call signoff_level,smp_tile,$(SIGNOFF_CORES))
@@ -164,8 +167,11 @@ vt-final:
 # synthesis reads them and a new copy would make the whole top again.
 HANDOFF = build/handoff
 handoff:
-	test -f build/smp_tile/views/smp_tile_slow.lib || $(MAKE) --no-print-directory tile-views ORFS_NUM_CORES=8
-	$(MAKE) --no-print-directory top-views TILE_VIEW_STAGE=final ORFS_NUM_CORES=8
+	test -f build/smp_tile/views/smp_tile_slow.lib || $(MAKE) --no-print-directory tile-views ORFS_NUM_CORES=$(FLOW_CORES)
+	$(MAKE) --no-print-directory top-views TILE_VIEW_STAGE=final ORFS_NUM_CORES=$(FLOW_CORES)
+	python3 scripts/check_view_slew.py --selftest
+	python3 scripts/check_view_slew.py $(foreach corner,slow typical fast,$(TOP_VIEWS)/smp_top_$(corner).lib) \
+	  $(foreach corner,slow typical fast,$(TILE_VIEWS)/smp_tile_$(corner).lib)
 	for level in smp_tile smp_top; do \
 	  mkdir -p $(HANDOFF)/$$level; \
 	  results=build/$$level/results/asap7/$$level/base; \

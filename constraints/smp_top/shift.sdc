@@ -16,9 +16,16 @@ set_timing_derate -late 1.05
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x128]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x128]
 
-# Port drivers and loads
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# Port loads
 set_load 10 [all_outputs]
+
+# Drive every port but where the top's timing views are written
+# (SDC_TIMING_VIEW). A driving cell sets the slew of every input, so the views
+# could not index their checks by the input slew, and its buffer would enter
+# the clock arcs.
+if {![info exists ::env(SDC_TIMING_VIEW)]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 
 # Slew limit
 # Hold every pin to the cells' own 320 ps. The tile and SRAM views set no limit on their inputs, and the spine's

@@ -27,17 +27,20 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   lappend bands [lrange $flops $first $last]
 }
 
-# Order a band west to east in slices, snaking up and down each slice.
-# A slice width of sqrt(3 * width * height / flops) balances the vertical
-# run through every slice against the sideways steps inside it.
+# Order a band in slices from the edge that SCAN_BAND_START names (west if
+# unset), snaking up and down each slice. A slice width of
+# sqrt(3 * width * height / flops) balances the vertical run through every
+# slice against the sideways steps inside it.
+set band_sort [expr {[info exists ::env(SCAN_BAND_START)] && $::env(SCAN_BAND_START) eq "east" ? "-decreasing" : "-increasing"}]
 proc band_order {band} {
+  global band_sort
   set xs [lmap flop $band {lindex $flop 1}]
   set ys [lmap flop $band {lindex $flop 2}]
   set width [expr {max(1, [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs])}]
   set height [expr {max(1, [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])}]
   set count [llength $band]
   set slices [expr {max(1, round(sqrt($count * $width / (3.0 * $height))))}]
-  set band [lsort -integer -index 1 $band]
+  set band [lsort -integer $band_sort -index 1 $band]
   set order {}
   for {set slice 0} {$slice < $slices} {incr slice} {
     set first [expr {$slice * $count / $slices}]

@@ -51,8 +51,9 @@ export CTS_BALANCE_CELLS = BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_
 	HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
 export CTS_BALANCE_TOLERANCE = 2
 
-# Scan
+# Scan, each band threaded from its input pins at the east end of the edge
 export SCAN_CHAINS = 8
+export SCAN_BAND_START = east
 
 # Final report, after Vt recovery on the routed tile
 export PRE_FINAL_REPORT_TCL = $(FLOW_COMMON)/vt_apply.tcl

@@ -3,16 +3,17 @@
 set block [ord::get_db_block]
 set die_width [expr {double([[$block getDieArea] dx]) / [$block getDbUnitsPerMicron]}]
 
-# Order the scan ports so each chain enters at the west end and leaves at the
-# east end, where the next tile of the row takes it over.
+# Group the scan inputs at the east end and the scan outputs at the west end.
+# The top threads its chains through the tiles from the east, so each tile's
+# outputs face the next tile's inputs across the channel.
 set scan_in {}
 set scan_out {}
 for {set chain 0} {$chain < $::env(SCAN_CHAINS)} {incr chain} {
   lappend scan_in "$::env(SCAN_IN_PORT)\[$chain\]"
   lappend scan_out "$::env(SCAN_OUT_PORT)\[$chain\]"
 }
-set_io_pin_constraint -pin_names $scan_in -region bottom:0-6 -group -order
-set_io_pin_constraint -pin_names $scan_out \
+set_io_pin_constraint -pin_names $scan_out -region bottom:0-6 -group -order
+set_io_pin_constraint -pin_names $scan_in \
   -region [format "bottom:%.2f-%.2f" [expr {$die_width - 6}] $die_width] -group -order
 
 # Fix the clock pin on the M5 track nearest the middle of the edge, under the

@@ -798,10 +798,42 @@ def run_reset():
     case.finish()
 
 
+# Clear run: a clear in the cycle after a group's last beat
+
+def run_clear_late():
+    case = TileCase("tile_clear_late", 0x71E3D)
+    rng = case.rng
+
+    def fill(groups):
+        for _ in range(groups):
+            case.group_of(ladder_beats(list_values(rng, 30)), exact_scales(rng), rng.getrandbits(8))
+
+    # Fill both lists and show their heads
+    case.cfg_rows(EXACT_ROWS)
+    case.clear()
+    fill(3)
+    case.idle()
+    case.drain(0, 0)
+    case.drain(1, 0)
+
+    # Clear right after the last beat of the next group, while post_busy is still low
+    fill(1)
+    case.release()
+    case.step(OP_WAIT_BEATS, len(case.words))
+    case.clear()
+    case.drain_both()
+
+    # Count groups from the clear again
+    fill(1)
+    case.drain_both()
+    case.finish()
+
+
 RUNS = {
     "tile_arith": run_arith,
     "tile_lists": run_lists,
     "tile_reset": run_reset,
+    "tile_clear_late": run_clear_late,
 }
 
 
