@@ -125,9 +125,10 @@ utilization from it.
 Pins
 ----
 
-Every signal pin lies on the south edge, on M5, because that edge faces the spine. The scan inputs are grouped at the west
-end in chain order and the scan outputs at the east end, so that each chain can run through a row of tiles from west to
-east. The clock pin is fixed on the M5 track at the middle of the edge, under the centre of the tile's clock tree. The
+Every signal pin lies on the south edge, on M5, because that edge faces the spine. The scan inputs are grouped in chain
+order in the last 6 um at the east end and the scan outputs in the first 6 um at the west end. The top threads its
+chains through the tiles from the east, so the outputs of one tile face the inputs of the next column's tile across the
+channel. The clock pin is fixed on the M5 track at the middle of the edge, under the centre of the tile's clock tree. The
 other pins are placed by the pin placer next to the registers they feed, at least six tracks (0.288 um) apart, which
 spreads them over the whole edge.
 
@@ -159,10 +160,10 @@ Scan
 After the floorplan, ``scan_swap.tcl`` replaces every ``DFFHQN`` flop by ``SDFHx1_ASAP7_75t_R``, keeps its name and its
 clock, data and output nets, and ties its scan enable to ``scan_en``. It stops with an error if any other register is
 left, except the clock gates. Chain i runs from ``scan_in[i]`` to ``scan_out[i]``. ``scan_stitch.tcl`` sorts the flops by
-height into eight bands of equal count, one chain per band with chain 0 at the bottom, and orders each band from west to
-east in narrow slices, up one slice and down the next. It stitches once on the placement without pins, so that the placer
-sees the chains, and again on the final global placement. The flop has only a QN output, so each chain inverts at every
-flop.
+height into eight bands of equal count, one chain per band with chain 0 at the bottom, and orders each band from east to
+west (``SCAN_BAND_START``) in narrow slices, up one slice and down the next. It stitches once on the placement without
+pins, so that the placer sees the chains, and again on the final global placement. The flop has only a QN output, so
+each chain inverts at every flop.
 
 Constraints
 -----------

@@ -350,8 +350,10 @@ Scan
 
 The flow first stitches the top's own flops into eight bands of equal count, each threaded west to east from
 ``scan_in[i]``. From the east end of band i the chain then runs through chain i of every tile, column by column from
-the east, the lower tile before the upper one. A lockup latch (``DLLx1``) follows each tile, placed in the spine in
-front of the tile's scan output, and a scan flop beside the port drives ``scan_out[i]``.
+the east, the lower tile before the upper one. Each tile threads its chains from its scan inputs at the east end of its
+edge to its scan outputs at the west end, so each hop into the next column meets facing pins across the 9.990 um
+channel. A lockup latch (``DLLx1``) follows each tile, placed in the spine in front of the tile's scan output, and a
+scan flop beside the port drives ``scan_out[i]``.
 
 Placement
 ---------

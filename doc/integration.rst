@@ -351,20 +351,23 @@ low in functional operation.
    * - Minimum length of ``rst_n`` low
      - 8 cycles
    * - ``wgt_ready``, ``req_ready``, ``tok_valid``
-     - Low from the first edge that samples ``rst_n`` low until at least two cycles after it rises
+     - Low from the first clock edge at which ``rst_n`` is sampled low through the third cycle in which it is high
+       again
    * - ``req_ready``
      - High within 8 cycles after ``rst_n`` rises. In the four-state simulation of run r15 (8 cycles of reset, idle
        inputs) it rose at the fourth edge after ``rst_n`` rose.
    * - ``wgt_ready``
      - High only after a START has been taken
    * - Tile alone
-     - The tile registers ``rst_n`` once, so its first input after a reset comes in the second cycle after ``rst_n``
-       rises
+     - The tile registers ``rst_n`` once, so it ignores its inputs in the first cycle in which ``rst_n`` is high and
+       takes them from the next. A reset empties both lists, drops the holding bank, restarts the group count at 0 and
+       sets the eight parameters to 1.0.
 
 A reset clears every valid flag, every pending packet, the candidate lists and the output buffer. The SRAM contents
-are not reset, so you must send a CONFIG packet, and ACT packets that cover the hidden size, for each row before the
-first START. Neither stream carries framing, so the feeder and the scheduler must share the block's reset and restart
-at a row-pair boundary. The interface specification (section Reset) gives the full rules.
+are not reset, and the bitmaps and activations are undefined after any reset, so you must send a CONFIG packet, and ACT
+packets that cover the hidden size, for each row before the first START. Neither stream carries framing, so the feeder
+and the scheduler must share the block's reset and restart at a row-pair boundary. The interface specification
+(section Reset) gives the full rules.
 
 Scan
 ----
@@ -374,13 +377,15 @@ The clock gates are ``ICGx1`` cells with their test enable on ``scan_en``. Shift
 Each level has eight chains, from ``scan_in[i]`` to ``scan_out[i]``.
 
 In the tile the flops are sorted by height into eight bands of equal count, chain 0 at the bottom, and each band is
-threaded west to east. The scan inputs are grouped at the west end of the tile's edge and the scan outputs at the east
-end.
+threaded east to west. The scan inputs ``scan_in[0]`` to ``scan_in[7]`` are grouped in the last 6 um at the east end of
+the tile's south edge and the scan outputs in the first 6 um at the west end.
 
 At the top, chain i runs through the top's own band i, then through chain i of every tile, column by column from the
-east with the lower tile first (``u_tile_15``, ``u_tile_7``, ``u_tile_14``, ``u_tile_6`` and so on to ``u_tile_0``). A
-lockup latch (``DLLx1``) follows each tile, because the tile's registers are clocked later than the next ones, and
-holds its bit for half a cycle without adding a shift cycle. The last latch opens only at the falling edge, so a
+east with the lower tile first (``u_tile_15``, ``u_tile_7``, ``u_tile_14``, ``u_tile_6`` and so on to ``u_tile_0``).
+Each hop into the next column runs from the scan outputs at the west end of one tile to the scan inputs at the east end
+of the next, which face them across the 9.990 um channel on the other side of the spine. A lockup latch (``DLLx1``)
+follows each tile, because the tile's registers are clocked later than the next ones, and holds its bit for half a
+cycle without adding a shift cycle. The last latch opens only at the falling edge, so a
 rising-edge scan register beside the port (``scan_tail_i``) drives ``scan_out[i]`` and adds one cycle.
 
 .. list-table:: Chains of ``smp_top``, from the scan shift simulation of run r15

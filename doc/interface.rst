@@ -227,10 +227,8 @@ START
    * - ``[42:32]``
      - V/64 - 1, so V is 64 to 131,072 in steps of 64
 
-START begins a row pair with the parameters that the CONFIG packets have written. Every encoding is legal.
-
-After a reset the bitmaps and activations hold unknown values, so you must send a CONFIG, and ACT packets that cover
-activations 0 to H - 1, for each row before the first START. The parameters keep their values from one row pair to the next until a CONFIG changes them.
+START begins a row pair with the parameters that the CONFIG packets have written. Every encoding is legal. The
+parameters keep their values from one row pair to the next until a CONFIG changes them.
 
 Weight stream
 -------------
@@ -275,7 +273,7 @@ Candidates
 ~~~~~~~~~~
 
 Candidate a ranks ahead of candidate b if its logit is larger, or if the logits are equal and its token ID is smaller. Each
-tile keeps the K best candidates of each row among its own tokens (K = ``LIST_DEPTH``, default 16), and the block takes the
+tile keeps the K best candidates of each row among its own tokens (K = ``LIST_DEPTH``, which is 8), and the block takes the
 best k of the row over all tiles, where k is the row's top-k (0 or above K taken as K). If fewer than k logits are not NaN,
 the row has fewer candidates. Because each tile keeps only K, every one of the row's k best candidates is found.
 
@@ -367,8 +365,8 @@ is still in use, so that the outcome is always the one below.
    * - Case
      - Outcome
    * - CONFIG after a row pair's START, until its tokens are produced
-     - Taken at once into the next row pair's parameters. The current row pair keeps the parameters that it took at its
-       START, through sampling.
+     - Taken into the next row pair's parameters without waiting for the current row pair. The current row pair keeps
+       the parameters that it took at its START, through sampling.
    * - Bitmap clear of that CONFIG, and every ACT and HISTORY, while a row pair streams
      - Held until the last weight beat of the current row pair has been taken. The streaming row pair reads its own penalty
        bits and activations.
@@ -405,12 +403,15 @@ Reset
 -----
 
 ``rst_n`` resets every control and parameter register of the block. The SRAM contents, and data registers that are read
-only together with a valid flag, keep their values. ``rst_n`` must be held low for at least 8 cycles. From the first clock
-edge at which ``rst_n`` is sampled low until at least two cycles after it rises, ``wgt_ready`` and ``req_ready`` are low and
-``tok_valid`` is low. ``req_ready`` rises within 8 cycles after ``rst_n`` rises, and ``wgt_ready`` rises only after a START,
-unless the rules above hold them. A reset clears every valid and
-every pending packet, empties the candidate lists and the output buffer, and returns the parameters to the values in the
-CONFIG table.
+only together with a valid flag, are not reset, and the bitmaps and activations are undefined after any reset. After a
+reset you must therefore send a CONFIG, and ACT packets that cover activations 0 to H - 1, for each row before the first
+START.
+
+``rst_n`` must be held low for at least 8 cycles. ``wgt_ready``, ``req_ready`` and ``tok_valid`` are low from the first
+clock edge at which ``rst_n`` is sampled low through the third cycle in which it is high again. ``req_ready`` rises within
+8 cycles after ``rst_n`` rises, and ``wgt_ready`` rises only after a START, unless the rules above hold them. A reset
+clears every valid and every pending packet, empties the candidate lists and the output buffer, and returns the
+parameters to the values in the CONFIG table.
 
 Neither stream carries framing. After a reset the feeder and the scheduler must both restart at a row-pair boundary: the
 scheduler with a header beat, and the feeder with the first scale beat of the next row pair's first group.
@@ -419,8 +420,12 @@ Throughput
 ----------
 
 The block takes a HISTORY payload beat every four cycles and any other payload beat in one cycle. A CONFIG clears its
-row's bitmap in 256 cycles. A START is taken into the parser's holding register early and takes effect once the
-ordering rules allow, and the weight stream opens 10 cycles after it takes effect.
+row's bitmap in 256 cycles. These rates hold while no ordering rule holds the packet or one ahead of it. A CONFIG
+payload beat also waits during the 8 cycles in which a START loads the tiles' parameters.
+
+Packets are taken in order, so a START waits behind a packet that the block holds, and the packets behind it wait until
+it takes effect. A START takes effect once the ordering rules allow, at the earliest in the cycle in which its payload
+beat is taken, and the weight stream opens 10 cycles after it takes effect.
 
 A group needs H/2 beats of weights and one beat of column scales on the same bus, so the block takes one group every
 H/2 + 1 cycles when the feeder never stalls. The requirement's figure of one group every H/2 cycles cannot be reached by any
@@ -443,7 +448,9 @@ from one.
    * - ``clk``, ``rst_n``
      - in
      - 1
-     - Clock and synchronous reset. The tile registers ``rst_n`` once before use.
+     - Clock and synchronous reset. The tile registers ``rst_n`` once, so it ignores its inputs in the first cycle in
+       which ``rst_n`` is high and takes them from the next. A reset empties both lists, drops the holding bank,
+       restarts the group count at 0 and sets the eight parameters to 1.0.
    * - ``scan_en``, ``scan_in``, ``scan_out``
      - in, in, out
      - 1, 8, 8
@@ -507,8 +514,13 @@ flags, scales, penalty bits and group number into a holding bank, so that the ne
 post unit inserts the eight results of the bank into the lists within 64 cycles, the shortest group (H = 128).
 
 ``list_clear`` must come only while ``post_busy`` is low and no group is open, because it clears the lists and the group
-count but not the post unit. A pop never meets an insertion, because the top merges only after every ``post_busy`` has
-fallen.
+count but not the post unit. A ``list_clear`` in the cycle of a group's ``beat_last`` or in the cycle after it drops
+that group. Its sums are not handed to the post unit, so none of its results reach the lists, and the next group is
+inserted as group 0. A pop never meets an insertion, because the top merges only after every ``post_busy`` has fallen.
+
+A write on ``cfg_*`` takes effect on every group whose ``beat_last`` comes in its cycle or later. Write ``cfg_*`` only
+while ``post_busy`` is low and not in the cycle after ``beat_last``, because the post unit reads the parameters as it
+works on a bank.
 
 Tile timing
 ~~~~~~~~~~~
@@ -516,4 +528,7 @@ Tile timing
 An input that the tile samples at edge n has acted on the tile's state at edge n + 1, and the output registers show that
 state after edge n + 2. So a new ``cand_row`` presented in cycle n shows its head on ``cand_*`` from cycle n + 2, and after a
 ``cand_pop`` in cycle n the next head of that row shows from cycle n + 3. ``post_busy`` follows the same rule: it is high
-from cycle n + 2 after the ``beat_last`` beat of cycle n until the last result of the bank is in its list.
+from cycle n + 2 after the ``beat_last`` beat of cycle n until the last result of the bank is in its list. ``cand_*``
+show the complete lists from the cycle after ``post_busy`` falls. While ``post_busy`` is high, ``cand_*`` are not
+defined. After a ``list_clear`` in cycle n or n + 1, ``post_busy`` still rises in cycle n + 2 and is low again from
+cycle n + 3 or n + 4 respectively.

@@ -117,8 +117,10 @@ the scan test must expect that. Clock gates are ``ICGx1`` cells behind ``smp_clo
 ``scan_en``.
 
 Each tile has eight chains, stitched in placement order: the flops are sorted by height into eight bands of equal count
-and each band is threaded west to east. At the top, chain i runs through the top's own segment i and then chain i of every
-tile in spine order, with a lockup latch (``DLLx1``) after each tile. Because the last lockup latch opens only at the
+and each band is threaded east to west, from the scan inputs at the east end of the tile's edge to the scan outputs at
+its west end. At the top, chain i runs through the top's own segment i and then chain i of every tile, column by column
+from the east with the lower tile first, so each hop into the next column meets the next tile's scan inputs across the
+9.990 um channel. A lockup latch (``DLLx1``) follows each tile. Because the last lockup latch opens only at the
 falling edge, each top chain ends with a rising-edge scan register at the west edge, which drives ``scan_out[i]``. That
 register adds one bit to the chain length.
 

@@ -402,24 +402,24 @@ mutant run caught 30 of 30 mutants over all modules and 18 of 20 in control logi
      - Why no run catches it
    * - Reset term of the stage-one clock gate in the multiplier of the post unit of tile 13, inverted
      - None can, because the mutant is equivalent at the multiplier's readers. SymbiYosys proves this with ABC PDR
-       (``python3 tests/formal/run_mutant_proofs.py``, proof ``mutant_105``, under two minutes for all six
+       (``python3 tests/formal/run_mutant_proofs.py``, proof ``gate_reset``, under two minutes for all six
        proofs). Both copies of the multiplier start from one arbitrary state, every input is free, ``scan_en``
        included, and each clock gate carries the cell model of the reset simulation. ``out_valid`` matches in every
        cycle, and ``out_tag`` and ``out_product`` match whenever ``out_valid`` is high. They can differ while
        ``out_valid`` is low, because in a reset every gate of the original opens and the later stages take the
        stale stage-one registers. No reader sees this, since the post unit takes the product and its tag only with
        ``out_valid`` and the candidate lists use ``result_value`` only with ``result_valid``. The same set-up
-       fails when the stage-one gate's enable term is inverted instead (``control_105``).
+       fails when the stage-one gate's enable term is inverted instead (``gate_enable``).
    * - Load enable of the result register of the sampler's serial multiplier held on
      - None can, because the mutant is equivalent at the sampler's outputs. The same command proves this in two
-       parts. In the serial multiplier, k-induction in SymbiYosys with Z3 (``mutant_108``) shows that ``busy``,
+       parts. In the serial multiplier, k-induction in SymbiYosys with Z3 (``result_load``) shows that ``busy``,
        ``done`` and ``done_tag`` always match, and that ``result`` matches while ``done`` is high or the result is
        settled, which holds from a final add until the next start or active step. The sampler takes ``result``
        into ``threshold`` and ``total`` only with ``done``, but its weight banks take it on every shift. A second
-       k-induction, with Yices on the merge and sampler from reset with ``scan_en`` low (``reads_108``), shows
+       k-induction, with Yices on the merge and sampler from reset with ``scan_en`` low (``reads``), shows
        that the cut reads only bank entries that came in while ``done`` was high or the result was settled. The
-       multiplier proof fails when the result register loads one cycle late, with ``done`` (``control_108``),
-       and the read check fails when a bank gets one pad too few (``reads_control_108``).
+       multiplier proof fails when the result register loads one cycle late, with ``done`` (``result_late``),
+       and the read check fails when a bank gets one pad too few (``reads_control``).
 
 Limits
 ------
@@ -449,10 +449,11 @@ from ``+seed=N``. Every input that has no meaning in a cycle carries random bits
 ``beat_last`` without ``beat_valid``, ``act_data`` in scale beats, ``pen_bits`` outside scale beats, ``cfg_addr`` and
 ``cfg_data`` without ``cfg_valid``, ``cand_pop_row`` without ``cand_pop`` and ``cand_row`` outside head checks.
 
-The bench keeps to the rules that the tile relies on. It writes parameters and asserts ``list_clear`` only while
-``post_busy`` is low and no group is open, it pops only while ``post_busy`` is low, and every group has a scale beat and
-at least 64 data beats. Because the tile registers ``rst_n`` once, the first input after a reset is driven in the second
-cycle after ``rst_n`` rises.
+The bench keeps to the rules that the tile relies on. It writes parameters only while ``post_busy`` is low, no group
+is open and not in the cycle after a ``beat_last``, it asserts ``list_clear`` only while ``post_busy`` is low and no
+group is open, it pops only while ``post_busy`` is low, and every group has a scale beat and at least 64 data beats.
+Because the tile registers ``rst_n`` once, the first input after a reset is driven in the second cycle in which
+``rst_n`` is high.
 
 .. list-table:: Checks in every run
    :header-rows: 1
@@ -581,6 +582,18 @@ Tile runs
        beats, while idle, and for 20 cycles. After each one the bench checks both lists before any ``list_clear``, and
        after one of them it writes the parameters from the first cycle that the tile takes.
      - Reset of the lists, the post unit and the dot pipeline, access right after reset.
+   * - ``tile_clear_late``
+     - Three groups fill both lists, then a fourth group's last beat is followed in the next cycle by ``list_clear``,
+       while ``post_busy`` is still low. Both rows must be empty once ``post_busy`` has fallen, and one more group must
+       come out as group 0.
+     - A clear that drops a group which has closed but is not yet in the lists.
+   * - ``tile_reset_late``
+     - Beat gaps of 20%. Eight rounds: two groups fill both lists, then a third group's last beat is followed 0 to 3
+       cycles later by a reset of 2 or 3 cycles. Both rows must be empty 80 cycles later, and one more group, after new
+       parameters and without ``list_clear``, must come out as group 0. The bench cannot judge a reset of one cycle,
+       because it checks ``cand_valid`` and ``post_busy`` in the next cycle, before the tile's registered reset has
+       reached its output registers.
+     - Reset of the record of closed groups in the dot pipeline.
 
 Running the tile bench
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -598,8 +611,10 @@ coverage. To run it yourself:
 Tile results
 ~~~~~~~~~~~~
 
-The three runs pass on the RTL at K = 8 with Verilator 5.046, in well under a second together. They also pass on the
-flattened netlist of the tile's synthesis, from three random register states and from all ones.
+The five runs pass on the RTL at K = 8 with Verilator 5.046, in well under a second together. The first three also
+passed on the flattened netlist of the tile's synthesis before the last two were added, from three random register
+states and from all ones. ``tile_clear_late`` fails on the RTL before the clear dropped a closed group: row 0 then
+shows group 3's result (value 0x3F400000, index 14) after the clear.
 
 .. list-table::
    :header-rows: 1
@@ -617,15 +632,22 @@ flattened netlist of the tile's synthesis, from three random register states and
    * - ``tile_reset +seed=3``
      - 2,013
      - pass. 42 heads checked after four resets
+   * - ``tile_clear_late``
+     - 508
+     - pass. 14 heads checked, both rows empty after the clear
+   * - ``tile_reset_late``
+     - 4,636
+     - pass. 112 heads checked after eight resets
 
 Together with the top-level bench, the tile's mutant draw catches 27 of 30 over all modules and 17 of 20 in control
-logic. The top-level bench alone catches 26 of 30 and 17 of 20, and only that figure counts at a release. The tile bench
-catches four faults that the top cannot show: a stuck partial-product bit and a stuck bit of the product sum in the
-multiplier (ties to even), the write enable of parameter address 5, and a list that keeps its valid bits through a
-reset. The top cannot show the last one, because every START clears the lists with ``list_clear`` before the first
-insertion, and the merge reads them only after that. The small sums at the end of ``scales`` catch the leading-zero
-count and the two's complement bit in the rounding of the sum at the top as well. No test at the tile's ports can catch
-the six that are left, for these reasons:
+logic. The top-level bench alone catches 26 of 30 and 16 of 20, and only that figure counts at a release. The tile bench
+catches two faults that the top cannot show: a list that keeps its valid bits through a reset, and a record of closed
+groups (``stage_last``) that a reset does not clear, which ``tile_reset_late`` shows with a reset of two or three
+cycles right after a group's last beat. The top cannot show either, because every START clears the lists with
+``list_clear`` before the first insertion, the merge reads them only after that, and the top holds ``rst_n`` low for
+at least 8 cycles, which empties the record. The small sums at the end of ``scales`` catch the leading-zero count and
+the two's complement bit in the rounding of the sum at the top as well. No test at the tile's ports can catch the six
+that are left, for these reasons:
 
 .. list-table::
    :header-rows: 1

@@ -37,4 +37,4 @@ model = ["tb/models/fakeram_256x128.sv"]
 [[extra_bench]]
 top = "smp_tile_tb"
 files = ["tb/smp_tile_tb.sv"]
-plusargs = ["+test=tile_arith", "+test=tile_lists", "+test=tile_reset +seed=3", "+test=tile_clear_late"]
+plusargs = ["+test=tile_arith", "+test=tile_lists", "+test=tile_reset +seed=3", "+test=tile_clear_late", "+test=tile_reset_late"]

@@ -829,11 +829,57 @@ def run_clear_late():
     case.finish()
 
 
+# Late reset run: short resets in the cycles after a group's last beat
+
+def run_reset_late():
+    case = TileCase("tile_reset_late", 0x71E4E)
+    rng = case.rng
+    case.traffic(20)
+
+    def fill(groups):
+        for _ in range(groups):
+            case.group_of(ladder_beats(list_values(rng, 30)), exact_scales(rng), rng.getrandbits(8))
+
+    case.cfg_rows(EXACT_ROWS)
+    case.clear()
+
+    # Start at two cycles, because the bench judges the outputs in the cycle after a one-cycle reset, before the
+    # registered reset has reached them
+    for length in (2, 3):
+        for offset in range(4):
+            # Fill both lists and show their heads
+            fill(2)
+            case.idle()
+            case.drain(0, 0)
+            case.drain(1, 0)
+
+            # Reset a few cycles after the last beat of the next group
+            fill(1)
+            case.release()
+            case.step(OP_WAIT_BEATS, len(case.words))
+            if offset:
+                case.wait(offset)
+            case.reset(length)
+            case.note(f"reset of {length} cycles {offset} cycles after a last beat")
+
+            # Check both rows once the dropped bank would be in the lists
+            case.wait(80)
+            case.drain(0, 0)
+            case.drain(1, 0)
+
+            # Count groups from the reset again
+            case.cfg_rows(EXACT_ROWS)
+            fill(1)
+            case.drain_both()
+    case.finish()
+
+
 RUNS = {
     "tile_arith": run_arith,
     "tile_lists": run_lists,
     "tile_reset": run_reset,
     "tile_clear_late": run_clear_late,
+    "tile_reset_late": run_reset_late,
 }
 
 

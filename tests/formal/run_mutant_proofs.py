@@ -41,12 +41,12 @@ SETUPS = {
 
 # Each survivor must be proved equivalent, and each control must fail its set-up
 PROOFS = [
-    ("mutant_105", "fp32_mul", "mutant_105.patch", "PASS"),
-    ("control_105", "fp32_mul", "control_105.patch", "FAIL"),
-    ("mutant_108", "serial_mul", "mutant_108.patch", "PASS"),
-    ("control_108", "serial_mul", "control_108.patch", "FAIL"),
-    ("reads_108", "sampler_reads", None, "PASS"),
-    ("reads_control_108", "sampler_reads", "missing_pad.patch", "FAIL"),
+    ("gate_reset", "fp32_mul", "gate_reset.patch", "PASS"),
+    ("gate_enable", "fp32_mul", "gate_enable.patch", "FAIL"),
+    ("result_load", "serial_mul", "result_load.patch", "PASS"),
+    ("result_late", "serial_mul", "result_late.patch", "FAIL"),
+    ("reads", "sampler_reads", None, "PASS"),
+    ("reads_control", "sampler_reads", "missing_pad.patch", "FAIL"),
 ]
 
 FLIP_FLOPS = re.compile(r"^\$_(FF|DFF|DFFE|DFFSR|DFFSRE|SDFF|SDFFE|SDFFCE|ALDFF|ALDFFE|DLATCH)_")
