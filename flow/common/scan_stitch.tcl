@@ -31,9 +31,11 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 # unset), snaking up and down each slice. A slice width of
 # sqrt(3 * width * height / flops) balances the vertical run through every
 # slice against the sideways steps inside it.
-set band_sort [expr {[info exists ::env(SCAN_BAND_START)] && $::env(SCAN_BAND_START) eq "east" ? "-decreasing" : "-increasing"}]
 proc band_order {band} {
-  global band_sort
+  set band_sort -increasing
+  if {[info exists ::env(SCAN_BAND_START)] && $::env(SCAN_BAND_START) eq "east"} {
+    set band_sort -decreasing
+  }
   set xs [lmap flop $band {lindex $flop 1}]
   set ys [lmap flop $band {lindex $flop 2}]
   set width [expr {max(1, [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs])}]
