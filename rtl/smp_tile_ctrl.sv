@@ -53,23 +53,17 @@ module smp_tile_ctrl #(
     end
   end
 
-  // Track data beats through the dot pipeline
+  // Track data beats through the dot pipeline. list_clear drops a closed group
+  // still in it: post_busy is low in the cycle after beat_last, so a clear is
+  // allowed there, and the bank would reach the post unit after the lists and
+  // the group count were cleared.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       stage_valid <= '0;
-    end else begin
-      stage_valid <= {stage_valid[1:0], data_beat};
-    end
-  end
-
-  // Drop a closed group still in the pipeline at list_clear. post_busy is still
-  // low in the cycle after beat_last, so a clear is allowed there, and the bank
-  // would reach the post unit after the lists and the group count were cleared.
-  always_ff @(posedge clk) begin
-    if (!rst_n || list_clear) begin
       stage_last <= '0;
     end else begin
-      stage_last <= {stage_last[2:0], last_beat};
+      stage_valid <= {stage_valid[1:0], data_beat};
+      stage_last <= list_clear ? '0 : {stage_last[2:0], last_beat};
     end
   end
 

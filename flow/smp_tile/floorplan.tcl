@@ -34,11 +34,19 @@ set pair [expr {2 * $row_height}]
 set core_height [expr {ceil($cell_area / $utilization / $core_width / $pair) * $pair}]
 set die_height [expr {$core_height + 2 * $margin}]
 
+# Keep the outline frozen at RTL freeze where one is set. Synthesis moves the
+# cell area by a percent or two with any edit of the RTL, which the height
+# derived above would follow in whole row pairs.
+if {[info exists ::env(FLOORPLAN_DIE_HEIGHT)]} {
+  set die_height $::env(FLOORPLAN_DIE_HEIGHT)
+  set core_height [expr {$die_height - 2 * $margin}]
+}
+
 set ::env(DIE_AREA) [format "0 0 %.3f %.3f" $die_width $die_height]
 set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin $margin \
   [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
-puts [format "Outline: %.1f um2 of cells at %.0f%% in a %.3f x %.3f um core, die %s" \
-  $cell_area $::env(FLOORPLAN_UTILIZATION) $core_width $core_height $::env(DIE_AREA)]
+puts [format "Outline: %.1f um2 of cells at %.2f%% in a %.3f x %.3f um core, die %s" \
+  $cell_area [expr {100 * $cell_area / $core_width / $core_height}] $core_width $core_height $::env(DIE_AREA)]
 
 # Record the figures for the placement check
 odb::dbDoubleProperty_create $block floorplan_cell_area_um2 $cell_area
