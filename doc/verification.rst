@@ -640,13 +640,14 @@ shows group 3's result (value 0x3F400000, index 14) after the clear.
      - pass. 112 heads checked after eight resets
 
 Together with the top-level bench, the tile's mutant draw catches 27 of 30 over all modules and 17 of 20 in control
-logic. The top-level bench alone catches 26 of 30 and 16 of 20, and only that figure counts at a release. The tile bench
-catches two faults that the top cannot show: a list that keeps its valid bits through a reset, and a record of closed
-groups (``stage_last``) that a reset does not clear, which ``tile_reset_late`` shows with a reset of two or three
-cycles right after a group's last beat. The top cannot show either, because every START clears the lists with
-``list_clear`` before the first insertion, the merge reads them only after that, and the top holds ``rst_n`` low for
-at least 8 cycles, which empties the record. The small sums at the end of ``scales`` catch the leading-zero count and
-the two's complement bit in the rounding of the sum at the top as well. No test at the tile's ports can catch the six
+logic. The top-level bench alone catches 26 of 30 and 17 of 20, and only that figure counts at a release. The tile bench
+catches one fault of this draw that the top cannot show: a list that keeps its valid bits through a reset. The top
+cannot show it, because every START clears the lists with ``list_clear`` before the first insertion, and the merge
+reads them only after that. ``tile_reset_late`` catches a record of closed groups (``stage_last``) that a reset does not
+clear, which the top cannot show either, because it holds ``rst_n`` low for at least 8 cycles and so empties the
+record. That fault was a surviving control mutant of the draw on an earlier form of the ``list_clear`` repair. The
+small sums at the end of ``scales`` catch the leading-zero count and the two's complement bit in the rounding of the
+sum at the top as well. No test at the tile's ports can catch the six
 that are left, for these reasons:
 
 .. list-table::

@@ -35,11 +35,11 @@ RTL freeze is declared. The die outline is 695.974 x 319.410 um (2.18:1, 222,301
 
 | Target | Limit | Measured | Status | Source |
 |---|---|---|---|---|
-| Testbench on RTL, both levels | every run passes | 12 of 12 runs pass, 7 s | closed | `make bench`, commit cb02f79 |
+| Testbench on RTL, both levels | every run passes | 12 of 12 runs of the design bench pass, 7 s (`make bench`, commit cb02f79); the tile bench's 5 runs pass, among them `tile_clear_late`, which fails on the RTL before the `list_clear` repair, and `tile_reset_late` (signoff `coverage`, commit 2db043f) | closed | `make bench`; signoff coverage, commit 2db043f |
 | Coverage, top | 90% lines and branches | 99.4% lines, 99.2% branches | closed | signoff, run r15 (commit 7e5b0dd) |
-| Coverage, tile | 90% lines and branches | 98.6% lines, 97.8% branches | closed | signoff, run r15 (commit 7e5b0dd) |
-| Mutants, top | 26 of 30, 14 of 20 control | 30 of 30, 18 of 20; the two control survivors are proved equivalent at their readers, each proof failing on a control mutant (6 of 6 in 90 s, `doc/verification.rst`) | closed | `signoff run --only mutants` on the tests of commit 33a91f6; `make formal-mutants`, commit 07c74f3 |
-| Mutants, tile | 26 of 30, 14 of 20 control | 27 of 30, 17 of 20 with the tile bench; 26 of 30 (86.7%) and 17 of 20 (85.0%) by the design bench alone, which binds at a release, since the last row pair of `scales` catches the leading-zero and two's complement faults of the sum's rounding | closed | `signoff run --only mutants` on the tests of commit 363ccda |
+| Coverage, tile | 90% lines and branches | 98.6% lines, 97.8% branches | closed | signoff coverage, commit 2db043f |
+| Mutants, top | 26 of 30, 14 of 20 control | 30 of 30, 18 of 20; the two control survivors (104 and 107 of this draw) are proved equivalent at their readers, each proof failing on a control mutant (proofs `gate_reset` and `result_load`, 6 of 6 as expected, `doc/verification.rst`) | closed | `signoff run --only mutants` on the RTL and tests of commit 2db043f; `make formal-mutants` on commit c50685b |
+| Mutants, tile | 26 of 30, 14 of 20 control | 27 of 30, 17 of 20 with the tile bench; 26 of 30 (86.7%) and 17 of 20 (85.0%) by the design bench alone, which binds at a release, since the last row pair of `scales` catches the leading-zero and two's complement faults of the sum's rounding. The draw on the first form of the `list_clear` repair (commit 0950c05) left a `stage_last` without reset alive (16 of 20); `tile_reset_late` catches it | closed | `signoff run --only mutants` on the RTL and tests of commit 2db043f |
 | Throughput overhead (`group_cycles - H/2`) | at most 1 | 1 (129 cycles at H = 256) | closed | bench workload, commit cb02f79 |
 | Latency, last beat to second token | at most 360 cycles | 197 (worst run) | closed | bench, commit cb02f79 |
 | Tile cells (plan 28,000) | `LIST_DEPTH` 8 to 24, nearest 28,000 | 30,333 at K = 8 | set | runs r01, r03 |
@@ -103,10 +103,11 @@ Known weaknesses, besides the open rows above:
   hop would miss hold.
 - Three of the `rtl` check's 24,332 compare points (`u_sampler.u_multiplier.digits[21..23]`) rest on random cycles.
 - The mutant proofs compare the multiplier's outputs only while valid, and the serial multiplier's result only while
-  done or settled, so that the readers respect those qualifiers is argued from the RTL. The read check of mutant 108
+  done or settled, so that the readers respect those qualifiers is argued from the RTL. The read check (proof `reads`)
   holds `scan_en` low and starts from reset, and its link to the multiplier proof is reasoning, not a tool run. A
-  candidate list that keeps its valid bits through a reset is caught by the tile bench alone, which does not count at
-  a release; the design bench alone meets the tile's mutant bars.
+  candidate list that keeps its valid bits through a reset, and a record of closed groups that a short reset leaves
+  set, are caught by the tile bench alone, which does not count at a release; the design bench alone meets the tile's
+  mutant bars.
 - DRC runs on the windows that the tool draws (448 of 2,240).
 - The deck implements the kit's 2 um limit on M9 as two sizings of -1 um, so it flags only M9 wider than 4 um; the
   project's `check_placed.py` holds M8 and M9 supply shapes to 2 um instead. pdngen drops an M9 strap closer than
