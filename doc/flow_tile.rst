@@ -126,11 +126,13 @@ Pins
 ----
 
 Every signal pin lies on the south edge, on M5, because that edge faces the spine. The scan inputs are grouped in chain
-order in the last 6 um at the east end and the scan outputs in the first 6 um at the west end. The top threads its
+order in the last 6 um at the east end and the scan outputs at the west end. The pin placer is given the first 6 um for
+the outputs and put them at 5.3 to 7.4 um in run r20. The top threads its
 chains through the tiles from the east, so the outputs of one tile face the inputs of the next column's tile across the
 channel. The clock pin is fixed on the M5 track at the middle of the edge, under the centre of the tile's clock tree. The
 other pins are placed by the pin placer next to the registers they feed, at least six tracks (0.288 um) apart, which
-spreads them over the whole edge.
+spreads them over the whole edge. The fixed clock pin is not held to that spacing: in run r20 it lies one track from
+``beat_data[42]``.
 
 Power grid
 ----------

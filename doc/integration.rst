@@ -13,6 +13,12 @@ every check of the project's own passed. Its databases are byte-identical to tho
 9fb98db with the sign-off calls of commit 8194dfb), so the figures below that name run r17 are r18's as well. Each
 figure names the run that gave it; run r15 (commit 7e5b0dd) is the clean sign-off before the closure changes.
 
+These notes describe the current RTL and flow (commit 2db043f), whose new layout is built and signed off at the tile
+level only (run r20). Three things differ in the views of release 1.0. Its tile keeps a group that closed in the cycle
+before a ``list_clear`` in the cleared lists. Its tile's ``scan_in`` pins lie at the west end of the tile's edge and its
+``scan_out`` pins at the east end. Every setup table in its top's views holds one value at all five input slews, taken
+at the slew of a ``BUFx4`` driver, so those checks hold only where you drive the top's inputs at least as fast.
+
 Hand-off views
 --------------
 
@@ -56,8 +62,9 @@ build wrote before that.
 Outline and pins
 ----------------
 
-The figures below are read from the abstracts of run r15. ``smp_top`` obstructs every layer from M1 to M9 over its whole
-outline, so no chip wire can cross it. Its signals enter only at the west edge and its supply only at the bumps.
+The top's figures below are read from the abstracts of run r15 and the tile's from those of run r20. ``smp_top``
+obstructs every layer from M1 to M9 over its whole outline, so no chip wire can cross it. Its signals enter only at the
+west edge and its supply only at the bumps.
 
 .. list-table::
    :header-rows: 1
@@ -72,7 +79,8 @@ outline, so no chip wire can cross it. Its signals enter only at the west edge a
    * - Signal pins
      - 1,177 on the west edge, alternating M4 (589) and M6 (588) at a step of 0.106 um, between y = 96.8 and
        222.6 um
-     - 213 on the south edge, on M5, at least six tracks (0.288 um) apart
+     - 213 on the south edge, on M5, at least six tracks (0.288 um) apart but for ``clk``, which lies one track
+       (0.048 um) from ``beat_data[42]``
    * - Clock pin
      - ``clk`` on M4 at y = 167.628 um
      - ``clk`` on M5 at the middle of the edge, x = 38.508 um
@@ -84,7 +92,7 @@ outline, so no chip wire can cross it. Its signals enter only at the west edge a
      - M2 to M6, clock nets from M4
    * - Obstruction
      - M1 to M9 over the whole outline
-     - M1 to M6, all but about 1 um at the west, east and north edges
+     - M1 to M6, all but 0.13 um at the west edge and about 1.05 um at the east and north edges
    * - Placement
      -
      - ``u_tile_0`` to ``u_tile_7`` upright above the spine, ``u_tile_8`` to ``u_tile_15`` mirrored (MX) below it, all
@@ -169,14 +177,14 @@ not in these figures and is yours to budget.
      - 178.69 mW (run r17)
    * - ``smp_tile``
      - 0.4%
-     - 0.198% (run r17)
-     - 7.1752 mW per tile (run r17)
+     - ``VDD`` 0.230%, ``VSS`` 0.249% (run r20)
+     - 7.3441 mW per tile (run r20)
 
 Both powers are sign-off's, on the testbench workload at 1.111 ns. The top's IR analysis loads each tile's supply pins
 with the tile's power from its own run and each SRAM with the 2 mW that the specification gives. Every figure in the
 table is an estimate, because the SRAM has a typical view only.
 
-The IR figures above are run r17's, on the 2 um straps (run r15 on 3.6 um straps: ``VDD`` 0.627%, ``VSS`` 1.029%).
+The top's IR figures above are run r17's, on the 2 um straps (run r15 on 3.6 um straps: ``VDD`` 0.627%, ``VSS`` 1.029%).
 At the design estimate of 49 mW a tile, the project's own IR run on the placed top of trial r16 gave ``VDD`` 1.39% and
 ``VSS`` 1.46% on the 2 um straps, against 1.34% and 1.40% at 48 mW on the old straps (run r04).
 
@@ -190,7 +198,7 @@ a lower tile, each through a buffer of its own beside the pin, and the top's reg
 registers are clocked at the arrival of the tile registers, which is the tile pin's arrival plus the tile's own
 insertion delay from its view.
 
-.. list-table:: Mean clock arrival at the registers, from the views of run r17
+.. list-table:: Mean clock arrival at the registers, from the views of runs r17 (``smp_top``) and r20 (``smp_tile``)
    :header-rows: 1
    :widths: 30 35 35
 
@@ -199,13 +207,13 @@ insertion delay from its view.
      - ``smp_tile``, from its ``clk``
    * - slow (SS)
      - 912.3 ps
-     - 238.8 ps
+     - 253.8 ps
    * - typical (TT)
      - 707.3 ps
-     - 176.8 ps
+     - 187.3 ps
    * - fast (FF)
      - 588.2 ps
-     - 141.4 ps
+     - 149.6 ps
 
 .. list-table:: Clock results of ``smp_top``, run r17
    :header-rows: 1
@@ -331,8 +339,7 @@ tile's own mean arrival.
      - 722.15 ps
      - 6,500 ps
 
-In run r17 the tile's worst setup slack was +16.0 ps at SS after Vt recovery and its worst hold slack +10.0 ps at FF,
-as in run r15, from the same database.
+In run r20 the tile's worst setup slack was +15.8 ps at SS after Vt recovery and its worst hold slack +9.0 ps at FF.
 
 Reset
 -----
@@ -377,8 +384,9 @@ The clock gates are ``ICGx1`` cells with their test enable on ``scan_en``. Shift
 Each level has eight chains, from ``scan_in[i]`` to ``scan_out[i]``.
 
 In the tile the flops are sorted by height into eight bands of equal count, chain 0 at the bottom, and each band is
-threaded east to west. The scan inputs ``scan_in[0]`` to ``scan_in[7]`` are grouped in the last 6 um at the east end of
-the tile's south edge and the scan outputs in the first 6 um at the west end.
+threaded east to west. On the tile's south edge the scan inputs ``scan_in[0]`` to ``scan_in[7]`` lie at x = 72.156 to
+74.172 um, in the last 6 um at the east end, and the scan outputs ``scan_out[0]`` to ``scan_out[7]`` at x = 5.340 to
+7.356 um near the west end, each group in chain order from west to east at a step of 0.288 um (run r20).
 
 At the top, chain i runs through the top's own band i, then through chain i of every tile, column by column from the
 east with the lower tile first (``u_tile_15``, ``u_tile_7``, ``u_tile_14``, ``u_tile_6`` and so on to ``u_tile_0``).
@@ -448,19 +456,19 @@ rising-edge scan register beside the port (``scan_tail_i``) drives ``scan_out[i]
      - inverted
 
 Each chain also holds 16 lockup latches. With the tile's final netlist in every tile, the eight chains hold 70,645
-flops and 128 latches. The tile alone has 3,994 flops in chains of 499, with 500 in chains 3 and 7 (run r15), and
-each of its chains inverts where its length is odd. A full load of the top takes 8,843 shift cycles, 88.43 us at
-10 ns.
+flops and 128 latches. The tile alone has 3,994 flops in chains of 499, with 500 in chains 3 and 7 (runs r15 and
+r20), and each of its chains inverts where its length is odd. A full load of the top takes 8,843 shift cycles,
+88.43 us at 10 ns.
 
 ``scan_en`` is not registered. It runs to the scan enable of every flop, the test enable of every clock gate and the
 ``scan_en`` pin of every tile, so it must settle within one 10 ns shift cycle. The layout flow therefore gives paths
 from ``scan_en`` nine functional periods in functional mode, which lets it repair the shift paths for hold at
 1.111 ns. That exception rests on the shift mode, which leaves ``scan_en`` free and times its tree with its port budget
 at the 10 ns shift clock at both levels (5,000 ps at the top, 6,500 ps at the tile). Timed so, ``scan_en`` has
-+2,252.3 ps of setup at SS and +28.8 ps of hold at FF in the tile (run r15's database, which run r17 repeats byte for
-byte), and +2,421.9 ps (at ``u_tile_14/scan_en``) and +37.8 ps in the top through the tiles' views (run r17). Flat,
-through every tile's netlist, it has +2,360.4 ps and +36.5 ps (run r17). You must hold ``scan_en`` low in functional
-operation and give it the budget above in shift.
++2,170.8 ps of setup at SS and +21.3 ps of hold at FF in the tile (run r20), and +2,421.9 ps (at
+``u_tile_14/scan_en``) and +37.8 ps in the top through the tiles' views (run r17). Flat, through every tile's netlist,
+it has +2,360.4 ps and +36.5 ps (run r17). You must hold ``scan_en`` low in functional operation and give it the
+budget above in shift.
 
 Tile timing views
 -----------------
@@ -511,7 +519,7 @@ after Vt recovery, with setup and hold still met. Vt recovery moves cells outsid
 to LVT, where the paths through them keep 15 ps of setup slack at SS. The three Vt of a cell share one layout, so no
 wire changes.
 
-.. list-table:: Vt mix, runs r15 (tile) and r17 (top)
+.. list-table:: Vt mix, runs r20 (tile) and r17 (top)
    :header-rows: 1
    :widths: 28 14 14 14 30
 
@@ -521,10 +529,10 @@ wire changes.
      - RVT
      - Leakage at TT
    * - ``smp_tile``
-     - 0.60%
-     - 15.79%
-     - 83.61%
-     - 0.0113 mW
+     - 0.62%
+     - 15.18%
+     - 84.19%
+     - 0.0114 mW
    * - ``smp_top`` before recovery
      - 13.0%
      - 17.7%
@@ -536,11 +544,13 @@ wire changes.
      - 88.77%
      - 1.3089 mW
 
-On run r17's databases the Vt-mix report of ``make handoff`` (excerpt in ``runs/r17_vt_mix.rst``) gives 0.0791 mW of
-leakage at TT for the tile before recovery (24.8% SLVT, 65.9% RVT) and 0.0794 mW for the top's own cells (13.0% SLVT,
-69.3% RVT), and 0.0113 mW and 0.0199 mW after it. The top's figure counts its own cells alone, with the tiles and SRAMs
-left out, so the whole block draws the top's own leakage, sixteen times the tile's and the SRAMs': 2.634 mW before and
-1.490 mW after recovery (estimates, since the SRAM view is typical only).
+Counted as the Vt-mix report of ``make handoff`` counts, the tile's databases of run r20 give 0.0745 mW of leakage at
+TT before recovery (22.8% SLVT, 67.8% RVT) and 0.0114 mW after it. On run r17's databases the Vt-mix report of
+``make handoff`` (excerpt in ``runs/r17_vt_mix.rst``) gives 0.0794 mW for the top's own cells before recovery (13.0%
+SLVT, 69.3% RVT) and 0.0199 mW after it, with 0.0791 mW and 0.0113 mW for that run's tile. The top's figure counts its
+own cells alone, with the tiles and SRAMs left out, so the whole block draws the top's own leakage, sixteen times the
+tile's and the SRAMs': 2.634 mW before and 1.490 mW after recovery in run r17 (estimates, since the SRAM view is
+typical only).
 
 Known limits
 ------------
@@ -549,7 +559,8 @@ These margins are thin or are not yet checked on the current commit:
 
 - The figures of this guide come from run r17, whose build was ``make signoff`` of commit 9fb98db and whose sign-off
   calls were those of commit 8194dfb, and from runs r15 and r16 where named. Run r18, the release run of commit
-  0ebc3a6, gave databases byte-identical to r17's.
+  0ebc3a6, gave databases byte-identical to r17's. The tile's figures that name run r20 come from the tile of commit
+  2db043f, which is not the tile of this release.
 - The last hold fixes are a buffer ECO on the routed top, ahead of the Vt stage, in one round. In run r17 sign-off
   reads +7.07 ps of hold at FF, at the write data ``wd_in[24]`` of ``u_bitmap/u_sram_r1_b1``; that endpoint and two
   more came out of the ECO's placement and detailed route under its 12 ps margin without having been on its list. In

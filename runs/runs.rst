@@ -297,3 +297,41 @@ Overflow and DRC are blank where the run stopped before global or detailed routi
      - 0
      - 135,618
      - r19_make_signoff
+   * - r20a
+     - 0950c05
+     - ``smp_tile``
+     - ``make signoff`` from a clean checkout, stopped after 3 minutes in the tile's global placement: the scan stitch
+       script read a variable that ORFS's proc scope hid (``band_sort``)
+     -
+     -
+     -
+     -
+     -
+     -
+     - r20_make_signoff
+   * - r20b
+     - 0c0226b
+     - both
+     - ``make signoff`` from a clean checkout, stopped by hand in the top's placement after the tile's ``signoff
+       --record`` failed ``goals``: die 7,276.5 um2 against at most 7,152, since the outline followed the synthesized
+       area (``smp_dot`` 1,762 cells a copy against 1,690)
+     - +22.9 (tile)
+     - 0
+     - +11.6 (tile)
+     - 0
+     - 0
+     - 7,276.5 (tile)
+     - r20_make_signoff
+   * - r20
+     - 2db043f
+     - both
+     - ``make signoff`` from a clean checkout at 14 flow threads: ``smp_tile`` SIGNOFF PASS with ``--release`` (28
+       checks); top routed, 0 overflow and 0 detailed-route violations; stopped in the top's hold ECO round, before
+       the Vt stage and the top's sign-off
+     - +15.8 (tile); +0.8 (top, global route)
+     - 0
+     - +9.0 (tile); +15.1 (top, global route)
+     - 0
+     - 0
+     - 7,151.8 (tile)
+     - r20_make_signoff

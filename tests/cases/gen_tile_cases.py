@@ -732,25 +732,27 @@ def run_lists():
     case.finish()
 
 
+# Groups of ladder values under exact scales, for the reset and clear runs
+
+def fill_groups(case, groups):
+    for _ in range(groups):
+        case.group_of(ladder_beats(list_values(case.rng, 30)), exact_scales(case.rng), case.rng.getrandbits(8))
+
+
 # Reset run: resets with full lists, in mid-group and while the post unit works
 
 def run_reset():
     case = TileCase("tile_reset", 0x71E2C)
-    rng = case.rng
     case.traffic(25)
-
-    def fill(groups):
-        for _ in range(groups):
-            case.group_of(ladder_beats(list_values(rng, 30)), exact_scales(rng), rng.getrandbits(8))
 
     # Fill both lists, then reset while the post unit works on the next group
     case.cfg_rows(EXACT_ROWS)
     case.clear()
-    fill(3)
+    fill_groups(case, 3)
     case.idle()
     case.drain(0, 0)
     case.drain(1, 0)
-    fill(1)
+    fill_groups(case, 1)
     case.release()
     case.step(OP_WAIT_BEATS, len(case.words))
     case.wait(20)
@@ -761,13 +763,13 @@ def run_reset():
     # Start again right after the reset, with other parameters
     case.cfg_rows([(power(-1), power(2), power(-3), power(1)), (power(4), power(-2), power(3), power(0))])
     case.clear()
-    fill(3)
+    fill_groups(case, 3)
     case.idle()
     case.drain(0, 2)
     case.drain(1, 0)
 
     # Reset in the middle of a group's data beats
-    fill(1)
+    fill_groups(case, 1)
     case.release()
     case.step(OP_WAIT_BEATS, len(case.words) - 30)
     case.reset(8)
@@ -775,25 +777,25 @@ def run_reset():
     case.drain(0, 0)
     case.drain(1, 0)
     case.clear()
-    fill(2)
+    fill_groups(case, 2)
     case.drain_both()
 
     # Reset an idle tile with full lists, then a long reset
-    fill(3)
+    fill_groups(case, 3)
     case.idle()
     case.reset(8)
     case.drain(0, 0)
     case.drain(1, 0)
     case.cfg_rows(EXACT_ROWS)
     case.clear()
-    fill(3)
+    fill_groups(case, 3)
     case.idle()
     case.reset(20)
     case.drain(1, 0)
     case.drain(0, 0)
     case.cfg_rows(EXACT_ROWS)
     case.clear()
-    fill(1)
+    fill_groups(case, 1)
     case.drain_both()
     case.finish()
 
@@ -802,29 +804,24 @@ def run_reset():
 
 def run_clear_late():
     case = TileCase("tile_clear_late", 0x71E3D)
-    rng = case.rng
-
-    def fill(groups):
-        for _ in range(groups):
-            case.group_of(ladder_beats(list_values(rng, 30)), exact_scales(rng), rng.getrandbits(8))
 
     # Fill both lists and show their heads
     case.cfg_rows(EXACT_ROWS)
     case.clear()
-    fill(3)
+    fill_groups(case, 3)
     case.idle()
     case.drain(0, 0)
     case.drain(1, 0)
 
     # Clear right after the last beat of the next group, while post_busy is still low
-    fill(1)
+    fill_groups(case, 1)
     case.release()
     case.step(OP_WAIT_BEATS, len(case.words))
     case.clear()
     case.drain_both()
 
     # Count groups from the clear again
-    fill(1)
+    fill_groups(case, 1)
     case.drain_both()
     case.finish()
 
@@ -833,12 +830,7 @@ def run_clear_late():
 
 def run_reset_late():
     case = TileCase("tile_reset_late", 0x71E4E)
-    rng = case.rng
     case.traffic(20)
-
-    def fill(groups):
-        for _ in range(groups):
-            case.group_of(ladder_beats(list_values(rng, 30)), exact_scales(rng), rng.getrandbits(8))
 
     case.cfg_rows(EXACT_ROWS)
     case.clear()
@@ -848,13 +840,13 @@ def run_reset_late():
     for length in (2, 3):
         for offset in range(4):
             # Fill both lists and show their heads
-            fill(2)
+            fill_groups(case, 2)
             case.idle()
             case.drain(0, 0)
             case.drain(1, 0)
 
             # Reset a few cycles after the last beat of the next group
-            fill(1)
+            fill_groups(case, 1)
             case.release()
             case.step(OP_WAIT_BEATS, len(case.words))
             if offset:
@@ -869,7 +861,7 @@ def run_reset_late():
 
             # Count groups from the reset again
             case.cfg_rows(EXACT_ROWS)
-            fill(1)
+            fill_groups(case, 1)
             case.drain_both()
     case.finish()
 
