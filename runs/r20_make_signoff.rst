@@ -16,13 +16,32 @@ Run r20: make signoff of commit 2db043f, a new layout with the list_clear repair
   its chains column by column from the east. The pins are turned round and each tile band is threaded east to west,
   so each hop into the next column meets facing pins.
 
-The make started at 20:58 and was stopped at STOP_TIME, in the top's fill stage, so that the repairs could land
-within the session. ``make signoff`` of commit 2db043f therefore has no verdict for the top, and ``make handoff`` has
-not run on this layout. What the run measured:
+The make started at 20:58 and ended at 00:30 with exit 2, after 212 minutes: the detailed route of the top's hold
+ECO stopped in its third pass on a pin without an access point. ``make signoff`` of commit 2db043f therefore has no
+verdict for the top, and ``make handoff`` has not run on this layout.
 
 .. code-block:: text
 
    SIGNOFF PASS smp_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   signoff: smp_tile exit 0
+   signoff: the top build failed
+   make signoff exit 2
+
+From the fill stage's log:
+
+.. code-block:: text
+
+   Hold ECO round 1 after the clock tune: setup WNS -38.5 ps, hold WNS -4.3 ps, 85 endpoints under 12 ps of hold
+   Hold ECO: 102 buffers ahead of 85 endpoints
+   [INFO DRT-0199]   Number of violations = 875.
+   [INFO DRT-0199]   Number of violations = 536.
+   [INFO DRT-0195] Start 2nd optimization iteration.
+   [ERROR DRT-1231] Pin u_sampler/g_bank\[1\].u_noise_bank/stage\[5\]\[0\]$_DFF_P_/SE does not have access point
+   Error: fillcell.tcl, 16 DRT-1231
+
+The pin is a scan enable of a flop that the ECO did not name. Why the router lost its access points in the third pass,
+after it had routed the first two, was not examined: the ECO's placement of its 102 buffers near that flop, and the
+router's pin access for a flop moved by that placement, are the first things to read.
 
 Stages
 ------
@@ -50,9 +69,9 @@ Stages
      - 23:52 (49 minutes)
      - 0 violations, 1,095,431 um of wire
    * - Top fill stage: extraction, SRAM clock tuning, hold ECO round 1
-     - stopped at STOP_TIME
-     - 85 endpoints under 12 ps after the tuning (setup -38.5 ps, hold -4.3 ps before the Vt stage), 102 buffers; ECO
-       detailed route at ECO_DRT when stopped
+     - 00:30 (38 minutes), failed
+     - 85 endpoints under 12 ps after the tuning (setup -38.5 ps, hold -4.3 ps before the Vt stage), 102 buffers; the
+       ECO's detailed route at 875 and 536 violations after two passes, then DRT-1231
 
 Against run r19 at 8 threads, the tile took 52 minutes against 49 (its detailed route ran 24 passes for one M5 spacing
 violation in r20b and ended at 0 in r20), and the top's detailed route 49 minutes against 72. The hold ECO's list is

@@ -326,8 +326,8 @@ Overflow and DRC are blank where the run stopped before global or detailed routi
      - 2db043f
      - both
      - ``make signoff`` from a clean checkout at 14 flow threads: ``smp_tile`` SIGNOFF PASS with ``--release`` (28
-       checks); top routed, 0 overflow and 0 detailed-route violations; stopped in the top's hold ECO round, before
-       the Vt stage and the top's sign-off
+       checks); top routed, 0 overflow and 0 detailed-route violations; the top's hold ECO route failed in its third
+       pass (DRT-1231, a pin without an access point), exit 2 after 212 minutes
      - +15.8 (tile); +0.8 (top, global route)
      - 0
      - +9.0 (tile); +15.1 (top, global route)

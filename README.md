@@ -11,8 +11,8 @@ The picture is drawn by `scripts/layout_png.py` from r17's final top, the layout
 run r20, the new layout below, is in `runs/smp_tile_layout.png`, the placed top of an earlier run in
 `runs/smp_top_placed.png`.
 
-**The current RTL, constraints and flow are not signed off.** Commit 2db043f repairs three faults of release 1.0, and
-each needs a new layout of both levels:
+**The current RTL, constraints and flow are not signed off.** Commit 2db043f repairs three faults of release 1.0 (with
+the view check of commit ecc3784), and each needs a new layout of both levels:
 
 - A `list_clear` at the tile's ports in the cycle after a group's `beat_last`, which the tile's rules allow, left that
   group's results in the cleared lists. The tile now drops the closed group (`tile_clear_late` fails on the old RTL).
@@ -27,8 +27,8 @@ The tile's outline is now held at its frozen 77.0 x 92.88 um, since the repair m
 
 Run r20 (`runs/r20_make_signoff.rst`) is `make signoff` of commit 2db043f from a clean clone at 14 flow threads. It
 signed the new tile off (SIGNOFF PASS with `--release`, 28 checks) and routed the new top with no overflow and no DRC
-violation, and it was stopped in the top's hold ECO round, before the Vt stage and the top's sign-off, to land the
-repairs within the session. No `make signoff` of commit 2db043f has finished, and `make handoff` has not run on it.
+violation, and then failed in the detailed route of the top's hold ECO (DRT-1231, a flop's scan enable pin without an
+access point in the router's third pass), before the Vt stage and the top's sign-off. No `make signoff` of commit 2db043f has passed, and `make handoff` has not run on it.
 The top's figures in the table below are therefore still those of run r19 (commit 609fac3) and release 1.0, on the old
 layout.
 
@@ -91,7 +91,7 @@ RTL freeze is declared. The die outline is 695.974 x 319.410 um (2.18:1, 222,301
 | Top utilization, pins, supply layers, chains (`check_placed.py`) | the plan's | 56 of 56 items pass on the final top (run r19), 28 of 28 on r20's final tile | closed (tile r20, top r19) | own check, runs r20 and r19 |
 | Flat timing of the hierarchy | no negative slack | func SS setup +10.6 ps, func FF hold +10.0 ps (149,497 endpoints); shift setup +2,360.4 ps, hold +10.0 ps (221,093 endpoints, `scan_en` timed: setup +2,360.4 ps at SS, hold +36.5 ps at FF) (release 1.0: +10.6 ps, +7.1 ps; r15: +6.3 ps, +0.5 ps) | closed | own check, run r19 (commit 609fac3) |
 | Four-state reset simulation | no control output unknown | tile and top pass | closed | own check on the RTL of commit 2db043f (`make reset-sim`) and run r19 |
-| `make signoff` from a clean checkout | every level and own check passes, with `--release` | open for the current design: run r20 (commit 2db043f, clean clone, 14 flow threads) signed the tile off with `--release` (28 checks) and was stopped in the top's hold ECO after a detailed route with 0 violations. Release 1.0's RTL and flow: commit 609fac3 in 382.9 minutes, SIGNOFF PASS with `--release` at both levels, every own check passes, exit 0 (run r19) | open | runs r20 and r19 |
+| `make signoff` from a clean checkout | every level and own check passes, with `--release` | open for the current design: run r20 (commit 2db043f, clean clone, 14 flow threads) signed the tile off with `--release` (28 checks); the top's hold ECO route failed with DRT-1231 after a detailed route with 0 violations (exit 2). Release 1.0's RTL and flow: commit 609fac3 in 382.9 minutes, SIGNOFF PASS with `--release` at both levels, every own check passes, exit 0 (run r19) | open | runs r20 and r19 |
 | Hand-off views of both levels | GDS, LEF, Liberty, netlist, SPEF, plain SDC, Vt-mix report by make; setup and hold tables over the input slew | open for the current design: `make handoff` has not run on a layout of commit 2db043f. Release 1.0's hand-off (runs r17 and r18, `runs/r17_vt_mix.rst`): plain SDC equal to sign-off to 0.000 ps in 8 of 8 cases, but every setup table of the top's views holds one value at all five slews, since its SDC set a `BUFx4` driving cell where the views were written. With the guarded SDC, views written from r20's placed top vary with the slew in 2,202 of 2,202 setup tables (`req_data[0]` 168.07 to 207.79 ps from 10 to 320 ps), and with release 1.0's SDC in 0 of 2,202 (211.43 ps at every slew); `scripts/check_view_slew.py` fails on the latter, and `make handoff` runs it on both levels' views | open | run r20 (placed top), runs r17 and r18 |
 
 Estimates that rest on the typical-only SRAM view or on the placed tile's views are marked as such in the run records.
@@ -112,6 +112,9 @@ Known weaknesses, besides the open rows above:
   runs a second round for those (run r19: 3 buffers, +12.16 ps in sign-off), and the fill stage took 102 minutes with
   two rounds (r18: 47 minutes with one, on a machine about 15% faster). A round's own route can again leave endpoints under the margin, and the flow stops after two
   rounds. The ECO runs ahead of the Vt stage, whose setup fixes can take some of its margin back (none in r19).
+- On r20's new top the hold ECO's detailed route failed in its third pass (DRT-1231: the scan enable pin of
+  `u_sampler/g_bank[1].u_noise_bank/stage[5][0]` had no access point), after 875 and 536 violations, so the top of
+  the current commit has no routed database past the ECO. The cause was not examined in this run.
 - `make handoff` makes ORFS's `finish` target merge the top's GDS again, so it must not run while sign-off reads the
   GDS (run r19).
 - On the routed top of r16 and r17 the worst hold at FF before the ECO was an SRAM write-data input (-12.9 ps, -7.2 ps
