@@ -39,9 +39,10 @@ From the fill stage's log:
    [ERROR DRT-1231] Pin u_sampler/g_bank\[1\].u_noise_bank/stage\[5\]\[0\]$_DFF_P_/SE does not have access point
    Error: fillcell.tcl, 16 DRT-1231
 
-The pin is a scan enable of a flop that the ECO did not name. Why the router lost its access points in the third pass,
-after it had routed the first two, was not examined: the ECO's placement of its 102 buffers near that flop, and the
-router's pin access for a flop moved by that placement, are the first things to read.
+The pin is a scan enable of a flop that the ECO did not name. The ECO locks every placed cell before it legalizes its
+102 buffers, so the flop was not moved, and the router had routed the first two passes with it. Why the third pass found
+no access point was not examined; the buffers placed next to that flop and the router's own pin access there are the
+first things to read, with the saved ``5_2_route.odb`` as the fill stage's input.
 
 Stages
 ------
