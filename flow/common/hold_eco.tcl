@@ -112,7 +112,14 @@ proc eco_place {buffers} {
 }
 
 # Route the nets of the new buffers, and the nets that they cut, again, with
-# the other nets' guides kept so that the router may move them
+# the other nets' guides kept so that the router may move them. Where the
+# level sets HOLD_ECO_ROUTE_ALL, every signal and clock net's wires go, and
+# the detailed route starts again from the guides. Routing only the changed
+# nets, the router recomputes every pin's access points but keeps the other
+# nets' wires, which end on the old ones: in run r20 the third pass of the
+# top's ECO route met such a wire on a flop's scan enable pin, untouched by
+# the round, whose new access points all lay outside the worker, and stopped
+# with DRT-1231.
 proc eco_route {buffers} {
   set nets {}
   foreach name $buffers {
@@ -130,6 +137,19 @@ proc eco_route {buffers} {
     }
   }
   global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_hold_eco.rpt
+  if {[env_var_equals HOLD_ECO_ROUTE_ALL 1]} {
+    set cleared 0
+    foreach net [$::eco_block getNets] {
+      if {[$net getSigType] in {SIGNAL CLOCK}} {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+          odb::dbWire_destroy $wire
+          incr cleared
+        }
+      }
+    }
+    puts "Hold ECO: wires of $cleared more nets cleared, every net routed again from its guides"
+  }
 
   # Route them with the flow's settings
   set route_args {}

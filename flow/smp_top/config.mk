@@ -135,6 +135,10 @@ export HOLD_ECO_MARGIN = 12
 # in r17 three endpoints fell from 12 ps or more to +7.1 to +11.5 ps. The second
 # round buffers those (trial t18: 3 buffers, sign-off hold +12.0 ps at FF).
 export HOLD_ECO_ROUNDS = 2
+# Each round's detailed route starts again from every net's guides, since an
+# untouched wire can end on a pin whose access points the router has moved
+# (run r20: DRT-1231 on a flop's scan enable pin in the third pass)
+export HOLD_ECO_ROUTE_ALL = 1
 export HOLD_ECO_STEP = 8
 export HOLD_ECO_SETUP_STEP = 20
 export PRE_FILLCELL_TCL = $(FLOW_LEVEL)/pre_fill.tcl
