@@ -37,12 +37,22 @@ tile-final: tile-route
 	$(call orfs_make,smp_tile,finish)
 
 # Timing views for the top: Liberty of each corner, each in a session of its
-# own, and the abstract
+# own, and the abstract. They are written again only where one is missing or
+# older than the final tile, since the top's synthesis reads them and new
+# copies would make the whole top again: a make signoff that stopped in the
+# top's flow then goes on from the stage where it stopped.
 tile-views: tile-final
-	for corner in slow typical fast; do \
-	  $(call orfs_make,smp_tile,run RUN_SCRIPT=flow/common/write_views.tcl \
-	    RUN_LOG_NAME_STEM=7_views_$$corner VIEW_CORNER=$$corner VIEW_DIR=$(TILE_VIEWS)) || exit 1; \
-	done
+	stale=0; for corner in slow typical fast; do \
+	  [ -f $(TILE_VIEWS)/smp_tile_$$corner.lib ] && [ $(TILE_VIEWS)/smp_tile_$$corner.lib -nt $(TILE_RESULTS)/6_final.odb ] || stale=1; \
+	done; \
+	if [ $$stale -eq 1 ]; then \
+	  for corner in slow typical fast; do \
+	    $(call orfs_make,smp_tile,run RUN_SCRIPT=flow/common/write_views.tcl \
+	      RUN_LOG_NAME_STEM=7_views_$$corner VIEW_CORNER=$$corner VIEW_DIR=$(TILE_VIEWS)) || exit 1; \
+	  done; \
+	else \
+	  echo "tile-views: the views in $(TILE_VIEWS) are newer than the final tile, kept"; \
+	fi
 
 tile-check: tile-place
 	openroad -python -exit scripts/check_placed.py smp_tile $(TILE_RESULTS)/3_place.odb
