@@ -109,8 +109,12 @@ export MEND_HOLD_CELL = BUFx2_ASAP7_75t_R
 export VT_SLEW_LIMIT = 300
 export VT_FIX = 1
 # Sign-off times the input budgets from the routed clock's mean arrival and
-# read setup 6.6 ps worse there than the flow (run r08b)
-export VT_FIX_SETUP_MARGIN = 10
+# read setup 6.6 ps worse there than the flow (run r08b). The flat timing read
+# the weight inputs 12.0 ps worse than the flow (run r21: flow +10.1 ps,
+# sign-off +4.5 ps, flat -1.9 ps at wgt_data[825]; the cause is not traced).
+# At 22 ps the same database gave flat +10.1 ps with 588 cells faster (trial
+# t21) against 94 at 10.
+export VT_FIX_SETUP_MARGIN = 22
 # Port registers within 40 ps of the mean clock arrival at SS and FF, against
 # sign-off's 55.5 ps at every corner, by the Vt of clock cells that serve at
 # most 40 registers (run r10: u_wgt_in/act_load at 79.7 ps after routing)
