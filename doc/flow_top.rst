@@ -500,9 +500,16 @@ the worst setup from -36.9 to -25.3 ps.
 
 ``flow/common/hold_eco.tcl`` then puts a chain of ``BUFx2`` cells straight ahead of every endpoint under 12 ps of hold
 at FF (``HOLD_ECO_MARGIN``), one for each 8 ps that it lacks (``HOLD_ECO_STEP``), where its setup slack keeps 40 ps
-over the chain at 20 ps a buffer at SS. The new buffers are legalized with every other cell locked, and their nets are
-routed by an incremental global route and a detailed route with every net's guides, so that the router may move other
-nets out of the new buffers' way. No clock cell moves for hold. The 12 ps leave 2 ps over the 10 ps aimed at for the
+over the chain at 20 ps a buffer at SS. The new buffers are legalized with every other cell locked, and an incremental
+global route gives their nets guides. Then every signal and clock net's wires are removed (``HOLD_ECO_ROUTE_ALL``),
+and the detailed route starts again from every net's guides. No clock cell moves for hold.
+
+Run r20 kept the wires of every net that the round had not cut, and its ECO route stopped in the third pass with
+DRT-1231 on the scan enable pin of ``u_sampler/g_bank[1].u_noise_bank/stage[5][0]``, a flop that the round had not
+touched. The router raises that error where a pin that a worker must connect has none of its access points inside the
+worker (OpenROAD's source, ``FlexDRWorker::initNet_term_helper``). It works out every pin's access points again at its
+start, while a kept wire ends where the first route reached the pin. That this was the case at r20's pin is inferred
+from the source and was not traced in the router. With every wire removed, no net keeps such an end. The 12 ps leave 2 ps over the 10 ps aimed at for the
 Vt moves after it and for the difference between the flow's extraction and sign-off's.
 
 Trial r16 tried two cheaper routes first. In the detailed route's own session a second route with every net's guides
@@ -515,7 +522,10 @@ since an RVT driver has slower edges. It then mends what the routed top still mi
 cell on a failing setup path and each driver of a pin over the slew limit goes one Vt faster, and each cell on a
 failing hold path one Vt slower where its setup slack keeps the margin, for at most three rounds. The three Vt of a
 cell share one layout, so no wire changes. In run r08 this took setup from -15.7 to +0.8 ps with 22 cells; it found no
-cell to slow on the failing hold paths, which are RVT already.
+cell to slow on the failing hold paths, which are RVT already. A setup path counts as failing under 22 ps
+(``VT_FIX_SETUP_MARGIN``). With 10 ps, run r21's stage ended at +10.1 ps, sign-off read +4.5 ps and the flat timing
+-1.9 ps on the same weight input. At 22 ps, on the same filled database, the stage moved 588 cells against 94, and the
+flat timing read +10.1 ps with hold unchanged (trial t21).
 
 The balance works on placement parasitics, and the routed wires move some groups. In run r10 the group of
 ``u_wgt_in/act_load`` came 79.7 ps after the mean arrival at SS, against sign-off's 55.5 ps for registers on port

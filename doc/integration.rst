@@ -13,8 +13,11 @@ every check of the project's own passed. Its databases are byte-identical to tho
 9fb98db with the sign-off calls of commit 8194dfb), so the figures below that name run r17 are r18's as well. Each
 figure names the run that gave it; run r15 (commit 7e5b0dd) is the clean sign-off before the closure changes.
 
-These notes describe the current RTL and flow (commit 2db043f), whose new layout is built and signed off at the tile
-level only (run r20). Three things differ in the views of release 1.0. Its tile keeps a group that closed in the cycle
+These notes describe the current RTL and flow. Their new layout, run r21 (``runs/r21_resumed_signoff.rst``), gave
+SIGNOFF PASS with ``--release`` at both levels, but it is not signed off: the project's flat timing read two weight
+inputs of its top 1.9 ps short of setup at SS, and it was not built by one ``make signoff`` from a clean checkout. The
+top's figures below stay those of release 1.0 (run r17) until such a run; r21's are in its record and in the README.
+``make handoff`` ran on r21's tree, and its top views vary with the input slew in every setup table. Three things differ in the views of release 1.0. Its tile keeps a group that closed in the cycle
 before a ``list_clear`` in the cleared lists. Its tile's ``scan_in`` pins lie at the west end of the tile's edge and its
 ``scan_out`` pins at the east end. Every setup table in its top's views holds one value at all five input slews, taken
 at the slew of a ``BUFx4`` driver, so those checks hold only where you drive the top's inputs at least as fast.

@@ -68,10 +68,10 @@ Overflow and DRC are blank where the run stopped before global or detailed routi
      - detailed placement, IR 1.34% / 1.40%
      - +27.4
      - 0
-     - 
      -
      -
-     - 
+     -
+     -
      - r04_top_ir
    * - r05
      - 192a7cf
@@ -335,3 +335,42 @@ Overflow and DRC are blank where the run stopped before global or detailed routi
      - 0
      - 7,151.8 (tile)
      - r20_make_signoff
+   * - r21
+     - dfba793, e79b906
+     - both
+     - r20's clone taken up at the top's fill stage with the hold ECO routed again from every net's guides (stages up
+       to the top's detailed route are r20's, at 2db043f), then ``make signoff`` in it: SIGNOFF PASS with ``--release`` at both levels (28 and 30 checks); own checks all pass but
+       the flat timing (func SS setup -1.9 ps on two weight inputs), exit 2
+     - +15.8 (tile); +4.5 (top)
+     - 0
+     - +9.0 (tile); +11.9 (top)
+     - 0
+     - 0
+     - 7,151.8 (tile); 222,301 (top)
+     - r21_resumed_signoff
+   * - t21
+     - e79b906, margin of 22 ps on the command line (as in 1b0dd01)
+     - ``smp_top``
+     - the top's Vt stage with a setup fix margin of 22 ps and the final report on a copy of r21's filled database,
+       then the flat timing: func SS setup +10.14 ps, func FF hold +9.04 ps; no sign-off
+     - +22.0 (flow)
+     -
+     - +11.9 (flow)
+     -
+     -
+     -
+     - r21_resumed_signoff
+   * - r22
+     - dfba793, e79b906
+     - both
+     - ``make signoff`` from a clean checkout at 14 flow threads, beside r21 at the lowest CPU priority; the tile
+       and the top up to its global route built (tile and top clock-tree databases byte-identical to r20's), then held
+       at the start of the top's detailed route, where the kernel's OOM killer ended that route beside r21's
+       sign-off; the rest was stopped by hand. To be taken up by ``make signoff`` in the same clone
+     -
+     -
+     -
+     -
+     -
+     -
+     - r21_resumed_signoff

@@ -19,16 +19,16 @@ smp_top,bench_cycles,11370
 smp_top,bench_group_cycles,129
 smp_top,bench_hidden_size,256
 smp_top,bench_latency_cycles,186
-smp_top,cell_area_um2,6862.81
+smp_top,cell_area_um2,6861.7
 smp_top,core_area_um2,222294
 smp_top,die_area_um2,222301
 smp_top,excepted_endpoints,128
 smp_top,exceptions,2
 smp_top,group_overhead_cycles,1
-smp_top,hold_slack_ns,0.012158
+smp_top,hold_slack_ns,0.011911
 smp_top,period_ns,1.111
-smp_top,power_mw,178.695
-smp_top,setup_slack_ns,0.011384
+smp_top,power_mw,181.38
+smp_top,setup_slack_ns,0.004474
 smp_top,synth_cells,30954
-smp_top,timed_endpoints,41916
-smp_top,wire_length_um,1.10113e+06
+smp_top,timed_endpoints,41910
+smp_top,wire_length_um,1.09561e+06

@@ -5,14 +5,18 @@ the whole vocabulary from a stream of FP8 weights, applies scales, repetition pe
 candidates and draws one token per row by Gumbel-max over the top-k and top-p set. It is built on ASAP7 as sixteen copies
 of one hardened tile (`smp_tile`) around a top level (`smp_top`) with ten SRAMs, for 1.111 ns (900 MHz) at the SS corner.
 
-![Routed top level of run r17: sixteen tiles around the spine with its ten SRAMs](runs/smp_top_layout.png)
+![Routed top level of run r21: sixteen tiles around the spine with its ten SRAMs](runs/smp_top_layout.png)
 
-The picture is drawn by `scripts/layout_png.py` from r17's final top, the layout of release 1.0. The routed tile of
-run r20, the new layout below, is in `runs/smp_tile_layout.png`, the placed top of an earlier run in
+The picture is drawn by `scripts/layout_png.py` from r21's final top, the layout of the current design. The routed
+tile of run r20, which r21 reused, is in `runs/smp_tile_layout.png`, the placed top of an earlier run in
 `runs/smp_top_placed.png`.
 
-**The current RTL, constraints and flow are not signed off.** Commit 2db043f repairs three faults of release 1.0 (with
-the view check of commit ecc3784), and each needs a new layout of both levels:
+**The current RTL, constraints and flow are not signed off.** Run r21 gave SIGNOFF PASS with `--release` at both
+levels, but one own check, the flat timing, fails on its top by 1.9 ps, and no single `make signoff` from a clean
+checkout of the current commit has passed.
+
+Commit 2db043f repairs three faults of release 1.0 (with the view check of commit ecc3784), and each needs a new layout
+of both levels:
 
 - A `list_clear` at the tile's ports in the cycle after a group's `beat_last`, which the tile's rules allow, left that
   group's results in the cleared lists. The tile now drops the closed group (`tile_clear_late` fails on the old RTL).
@@ -27,19 +31,27 @@ The tile's outline is now held at its frozen 77.0 x 92.88 um, since the repair m
 
 Run r20 (`runs/r20_make_signoff.rst`) is `make signoff` of commit 2db043f from a clean clone at 14 flow threads. It
 signed the new tile off (SIGNOFF PASS with `--release`, 28 checks) and routed the new top with no overflow and no DRC
-violation, and then failed in the detailed route of the top's hold ECO (DRT-1231, a flop's scan enable pin without an
-access point in the router's third pass), before the Vt stage and the top's sign-off. No `make signoff` of commit 2db043f has passed, and `make handoff` has not run on it.
-The top's figures in the table below are therefore still those of run r19 (commit 609fac3) and release 1.0, on the old
-layout.
+violation. It then failed in the detailed route of the top's hold ECO: DRT-1231, a flop's scan enable pin without an
+access point in the router's third pass. Commit dfba793 routes each ECO round again from every net's guides, with no
+wire kept.
 
-Run r19 (`runs/r19_make_signoff.rst`) is `make signoff` from a clean clone of commit 609fac3: SIGNOFF PASS for
-`smp_tile` (28 checks) and `smp_top` (30 checks) with `--release`, every own check passed, exit 0 after 382.9 minutes.
-Its top's worst hold at FF is +12.16 ps (release 1.0: +7.07 ps), setup +11.38 ps at SS. Run r18
-(`runs/r18_release.rst`, commit 0ebc3a6) is the release run of release 1.0, byte-identical to run r17
-(`runs/r17_closure_signoff.rst`). `runs/signoff.csv` holds r20's recorded figures for `smp_tile` and r19's for
-`smp_top`.
+Run r21 (`runs/r21_resumed_signoff.rst`) took up r20's clone at the top's fill stage with that commit and then ran
+`make signoff` in it. Result: SIGNOFF PASS with `--release` for `smp_tile` (28 checks) and `smp_top` (30
+checks; setup +4.47 ps at SS, hold +11.91 ps at FF), every own check passed but the flat timing (func SS setup -1.9 ps
+on two weight inputs), exit 2. Commit 1b0dd01 raises the Vt stage's setup margin for that; on r21's filled database
+it gave +10.14 ps flat (trial t21, without sign-off). `make handoff` ran on r21's tree, and the top's routed views
+follow the input slew. The stages up to the top's detailed route are r20's, built at commit 2db043f, so r21 is not one
+`make signoff` from a clean checkout. Run r22, `make signoff` of commit dfba793 in a fresh
+clone (described in r21's record), built the tile and the top up to its global route and was stopped in the top's
+detailed route; `make signoff` in its clone goes on from that stage. The top's rows below are r21's;
+`runs/signoff.csv` holds r21's recorded figures at both levels (the tile's are r20's, unchanged).
 
-The closure changes are in r17 to r20: shift mode times `scan_en` at both levels, the M8 and M9 supply shapes are at
+Run r19 (`runs/r19_make_signoff.rst`) is `make signoff` from a clean clone of commit 609fac3, on release 1.0's RTL:
+SIGNOFF PASS for `smp_tile` (28 checks) and `smp_top` (30 checks) with `--release`, every own check passed, exit 0
+after 382.9 minutes. Run r18 (`runs/r18_release.rst`, commit 0ebc3a6) is the release run of release 1.0,
+byte-identical to run r17 (`runs/r17_closure_signoff.rst`).
+
+The closure changes are in r17 to r21: shift mode times `scan_en` at both levels, the M8 and M9 supply shapes are at
 most 2 um wide, each SRAM pair has a clock leaf of its own that is tuned by Vt on the routed wires, bare scan hops
 across clock leaves get a buffer after the tree, and the last hold fixes are a buffer ECO on the routed top, with no
 clock cell moved for hold.
@@ -67,32 +79,32 @@ RTL freeze is declared. The die outline is 695.974 x 319.410 um (2.18:1, 222,301
 | Tile utilization | 62% | 62.96% of synthesized cells in the frozen outline (4,271.9 um2 in a 74.79 x 90.72 um core; release 1.0: 61.99%, outline from the area); 66.45% placed with taps, buffers and scan | closed | run r20 (commit 2db043f) |
 | Tile channels | at most 12 um | 9.976 to 10.024 um | closed | run r03 |
 | Die outline | about 2.2:1 | 695.974 x 319.410 um (2.18:1) | closed | run r03 |
-| Outline goals (`die_area_um2`) | tile at most 7,152 um2, top at most 222,302 um2 | tile 7,151.8 um2, signoff `goals` passes at `--release` (run r20, frozen outline; run r20b without it: 7,276.5 um2, fail); top 222,301 um2 (run r19, as r18 and r17) | closed (tile r20, top r19) | signoff, runs r20 and r19 |
+| Outline goals (`die_area_um2`) | tile at most 7,152 um2, top at most 222,302 um2 | tile 7,151.8 um2, signoff `goals` passes at `--release` (runs r20 and r21, frozen outline; run r20b without it: 7,276.5 um2, fail); top 222,301 um2 (run r21, as r19) | closed | signoff, runs r20 and r21 |
 | Scan enable timed at sign-off | shift mode, 10 ns, with its port budget | `scan_en` free in both `shift.sdc`, and signoff's timing passes in shift mode at both levels. Scan-enable slack: tile setup +2,252.3 ps at SS, hold +28.8 ps at FF (its database is byte-identical to r15's, on which they were measured); top +2,421.9 ps and +37.8 ps (sign-off's parasitics and shift SDC in OpenSTA); flat +2,360.4 ps and +36.5 ps | closed | runs r16 (tile), r17 (top, flat) |
-| M8 and M9 supply shapes | at most 2 um (the kit's M9.W.5 and M8's maximum width) | 112 shapes on M8 and 112 on M9, widest 2.000 um on the final top (r19); `check_placed.py` fails on r15's grid (3.600 um) | closed | own check, run r19 |
-| Top hold at FF without a clock-cell move | about +10 ps, fixed on the data side | +12.16 ps in sign-off (setup +11.38 ps), at `u_req_parse/seed[6]` from `u_req_parse/g_row[0].seed_value[6]`, with 192 ECO buffers in two rounds and no clock cell moved for hold (release 1.0, one round: +7.07 ps; r15: +0.5 ps with one clock leaf buffer's Vt). Round 1 put 189 buffers ahead of 148 endpoints; its own placement and detailed route took three endpoints that had been listed with 12 ps or more under the margin again (the write data `wd_in[24]` of `u_bitmap/u_sram_r1_b1` at +7.1 ps, from a gated register that the tree clocks 86 ps before the SRAM at FF), and round 2 put one buffer ahead of each of the three (flow: hold +12.2 ps after the ECO and after the Vt stage) | closed | signoff, run r19 (commit 609fac3) |
-| SRAM clock pins after routing | each pair on a leaf of its own, at the register mean | pair leaves between the pins; pair means against the register mean before the Vt tuning -14.7 to +37.2 ps at SS and -16.3 to +6.2 ps at FF, after it -2.5 to +12.0 ps and -12.4 to -1.7 ps (r15, one SRAM each: -13.5 to +19.1, -2.6 to +14.5). The tuning's own window is 10 ps; one pair (`clkleaf_sram_4`) ends 12.0 ps after the mean at SS and 12.4 ps before it at FF. No Vt step of its clock cells fits both: from -0.7 and -16.3 ps, FF needs at least +6.3 ps and SS takes at most +10.7 ps, and the tuning's steps moved SS about three times as far as FF (+12.7 and +3.9 ps for its leaf buffer) | closed (in place and reported; one pair outside the tuning's 10 ps window, for the reason given) | flow, run r19 (as r18 and r17) |
-| Static IR drop, top share | 1.6% per rail | VDD 0.532%, VSS 1.156% at the bumps on the 2 um straps, each tile at the power of its own run (estimate: the SRAM has a typical view only; r15 on 3.6 um straps: 0.627%, 1.029%) | closed | signoff ir, run r19 (as r18 and r17) |
+| M8 and M9 supply shapes | at most 2 um (the kit's M9.W.5 and M8's maximum width) | 112 shapes on M8 and 112 on M9, widest 2.000 um on the final top (r21, as r19); `check_placed.py` fails on r15's grid (3.600 um) | closed | own check, run r21 |
+| Top hold at FF without a clock-cell move | about +10 ps, fixed on the data side | +11.91 ps in sign-off (setup +4.47 ps), at `u_sampler/g_bank[0].u_candidate_bank/stage[7][11]` SI from `u_wgt_in/g_west[5].column_data[96]`, with 105 ECO buffers in two rounds and no clock cell moved for hold (run r21; r19 on release 1.0's RTL: +12.16 ps with 192 buffers; release 1.0, one round: +7.07 ps). Round 1 put 102 buffers ahead of 85 endpoints, round 2 three; each round's full route moves every net, and the worst hold was +7.3 ps in the flow after the ECO and +11.9 ps after the Vt stage | closed | signoff, run r21 (commits dfba793 and e79b906 on r20's build) |
+| SRAM clock pins after routing | each pair on a leaf of its own, at the register mean | pair leaves between the pins; pair means against the register mean before the Vt tuning -4.1 to +28.4 ps at SS and -15.1 to +4.8 ps at FF, after it -4.1 to +9.8 ps and -13.2 to -0.1 ps (r19: -2.5 to +12.0 ps and -12.4 to -1.7 ps after it). The tuning's own window is 10 ps; two pairs end outside it at FF, `clkleaf_sram_1` at -12.2 ps and `clkleaf_sram_4` at -13.2 ps, since each slower step that the tuning tried for them left the pair 13.9 to 18.4 ps out and was taken back | closed (in place and reported; two pairs outside the tuning's 10 ps window at FF, for the reason given) | flow, run r21 (the tuning is r20's, on the same routed database) |
+| Static IR drop, top share | 1.6% per rail | VDD 0.503%, VSS 0.609% at the bumps on the 2 um straps, each tile at the power of its own run (estimate: the SRAM has a typical view only; r19: 0.532%, 1.156%) | closed | signoff ir, run r21 |
 | Tile setup and hold, routed, every mode and corner | no negative slack | setup +15.8 ps (SS) after Vt recovery, hold +9.0 ps (FF) (release 1.0: +16.0 ps, +10.0 ps) | closed | signoff, run r20 (commit 2db043f) |
 | Tile clock | slew at most 60 ps at TT, port registers within 55 ps | 28.3 ps, 16.5 ps | closed (tile) | signoff, run r02 |
 | Tile routing, DRC, LVS, equivalence, gate simulation, IR, mutants | signoff | SIGNOFF PASS with `--release`, 28 checks; IR `VDD` 0.230%, `VSS` 0.249%; 7.344 mW | closed | signoff, run r20 (commit 2db043f) |
 | Tile static IR drop | 0.4% | 0.21% | closed (tile) | signoff, run r02 |
 | Top clock tree | groups balanced, hold repairable | groups within 21.5 ps at SS and 28.7 ps at FF, 348 delay cells, 656 leaf buffers moved to their registers and 47 added; trunk in the row band, whose global-route estimate put the register mean 22 ps after the tree's (r12: 153 ps); setup -21.6 ps, hold +6.8 ps before 1,327 mend buffers | closed | run r14 (commit 78860ea); r15's tree is byte-identical |
-| Top routing and GDS | no overflow, no DRC marker | global route 0 overflow in 38 minutes with its repair, detailed route 0 violations in 72 minutes, the hold ECO's detailed routes 0 violations after five passes (round 1) and three passes (round 2); signoff routing, DRC (448 of 2,240 windows, drawn by the tool), LVS (metal traced to the cells' pins) and equivalence pass | closed | signoff, run r19 (commit 609fac3) |
-| Top setup and hold, routed, every mode and corner | no negative slack | setup +11.38 ps at SS, hold +12.16 ps at FF, in both modes at every corner (release 1.0: +11.39 ps, +7.07 ps; r15: +12.0 ps, +0.5 ps) | closed | signoff, run r19 (commit 609fac3) |
-| Top slew, capacitance, port buffers | signoff electrical | 0 pins over; worst slew 298.7 ps at SS (limit 320; r15: 312.9 ps), worst capacitance 13.66 fF at FF | closed | signoff, run r19 (as r18 and r17) |
-| Top full signoff | SIGNOFF PASS with `--release` | SIGNOFF PASS with `--release`, 30 checks, 178.70 mW at TT (estimate: the SRAM has a typical view only) | closed | signoff, run r19 (commit 609fac3) |
-| Top clock slew | at most 60 ps at TT | 29.3 ps, 0 of 6,869 pins over (r15: 26.4 ps) | closed | signoff, run r19 (as r18 and r17) |
-| Top port skew | port registers within 55.5 ps of the mean at every corner | 35.0 ps at SS, 33.1 ps at TT and at FF (r15: 37.8, 34.3, 31.4 ps) | closed | signoff, run r19 (as r18 and r17) |
+| Top routing and GDS | no overflow, no DRC marker | global route 0 overflow in 42 minutes with its repair, detailed route 0 violations in 49 minutes (run r20); each hold ECO round routes the top again from every net's guides, 0 violations after 23 passes (71 and 65 minutes, run r21); signoff routing, DRC (448 of 2,240 windows, drawn by the tool), LVS (metal traced to the cells' pins) and equivalence pass | closed | signoff, run r21 |
+| Top setup and hold, routed, every mode and corner | no negative slack | setup +4.47 ps at SS, hold +11.91 ps at FF, in both modes at every corner, through the tile's views (r19: +11.38 ps, +12.16 ps; release 1.0: +11.39 ps, +7.07 ps) | closed | signoff, run r21 |
+| Top slew, capacitance, port buffers | signoff electrical | 0 pins over; worst slew 306.1 ps at SS (limit 320; r19: 298.7 ps), worst capacitance 14.09 fF at FF | closed | signoff, run r21 |
+| Top full signoff | SIGNOFF PASS with `--release` | SIGNOFF PASS with `--release`, 30 checks, 181.38 mW at TT (estimate: the SRAM has a typical view only) | closed | signoff, run r21 |
+| Top clock slew | at most 60 ps at TT | 28.3 ps, 0 of 6,869 pins over (r19: 29.3 ps) | closed | signoff, run r21 |
+| Top port skew | port registers within 55.5 ps of the mean at every corner | 28.9 ps at SS, 26.1 ps at TT, 25.0 ps at FF (r19: 35.0, 33.1, 33.1 ps) | closed | signoff, run r21 |
 | Top with the routed tile's views, setup at placement | at least -56 ps | +77.0 ps | closed | `make top-place TILE_VIEW_STAGE=final` |
 | Vt mix after recovery, tile | SLVT at most 25%, RVT at least 35% | 0.62% SLVT, 84.19% RVT of 32,456 cells, 0.0114 mW leakage at TT (release 1.0: 0.60%, 83.61%, 0.0113 mW) | closed | own check on run r20's tile (`scripts/vt_mix.tcl`, commit ecc3784) |
-| Vt mix after recovery, top | SLVT at most 25%, RVT at least 35% | 0.91% SLVT, 88.78% RVT of 53,016 cells (from 13.0% and 69.3%), 1.3089 mW leakage at TT (release 1.0: 0.91%, 88.77% of 53,013; r15: 0.90%, 89.30%, 1.3082 mW) | closed | own check, run r19 (commit 609fac3) |
-| Scan shift through every chain | every chain | tile: 8 chains, 3,994 flops, on r20's final netlist (scan inputs at the east end); top with the tiles' final netlists: 8 chains, 70,645 flops (run r19, old layout) | closed (tile r20, top r19) | own check, runs r20 and r19 |
-| Top utilization, pins, supply layers, chains (`check_placed.py`) | the plan's | 56 of 56 items pass on the final top (run r19), 28 of 28 on r20's final tile | closed (tile r20, top r19) | own check, runs r20 and r19 |
-| Flat timing of the hierarchy | no negative slack | func SS setup +10.6 ps, func FF hold +10.0 ps (149,497 endpoints); shift setup +2,360.4 ps, hold +10.0 ps (221,093 endpoints, `scan_en` timed: setup +2,360.4 ps at SS, hold +36.5 ps at FF) (release 1.0: +10.6 ps, +7.1 ps; r15: +6.3 ps, +0.5 ps) | closed | own check, run r19 (commit 609fac3) |
-| Four-state reset simulation | no control output unknown | tile and top pass | closed | own check on the RTL of commit 2db043f (`make reset-sim`) and run r19 |
-| `make signoff` from a clean checkout | every level and own check passes, with `--release` | open for the current design: run r20 (commit 2db043f, clean clone, 14 flow threads) signed the tile off with `--release` (28 checks); the top's hold ECO route failed with DRT-1231 after a detailed route with 0 violations (exit 2). Release 1.0's RTL and flow: commit 609fac3 in 382.9 minutes, SIGNOFF PASS with `--release` at both levels, every own check passes, exit 0 (run r19) | open | runs r20 and r19 |
-| Hand-off views of both levels | GDS, LEF, Liberty, netlist, SPEF, plain SDC, Vt-mix report by make; setup and hold tables over the input slew | open for the current design: `make handoff` has not run on a layout of commit 2db043f. Release 1.0's hand-off (runs r17 and r18, `runs/r17_vt_mix.rst`): plain SDC equal to sign-off to 0.000 ps in 8 of 8 cases, but every setup table of the top's views holds one value at all five slews, since its SDC set a `BUFx4` driving cell where the views were written. With the guarded SDC, views written from r20's placed top vary with the slew in 2,202 of 2,202 setup tables (`req_data[0]` 168.07 to 207.79 ps from 10 to 320 ps), and with release 1.0's SDC in 0 of 2,202 (211.43 ps at every slew); `scripts/check_view_slew.py` fails on the latter, and `make handoff` runs it on both levels' views | open | run r20 (placed top), runs r17 and r18 |
+| Vt mix after recovery, top | SLVT at most 25%, RVT at least 35% | 0.87% SLVT, 89.61% RVT of 53,133 cells (from 13.0% and 69.3%), 1.3082 mW leakage at TT (r19: 0.91%, 88.78% of 53,016, 1.3089 mW); with the fix margin of 22 ps of commit 1b0dd01, trial t21 gave 1.1% SLVT and 88.9% RVT in the flow | closed | own check, run r21 |
+| Scan shift through every chain | every chain | tile: 8 chains, 3,994 flops (scan inputs at the east end); top with the tiles' final netlists: 8 chains, 70,645 flops | closed | own check, run r21 |
+| Top utilization, pins, supply layers, chains (`check_placed.py`) | the plan's | 56 of 56 items pass on the final top, 28 of 28 on the final tile | closed | own check, run r21 |
+| Flat timing of the hierarchy | no negative slack | **fails on run r21's database**: func SS setup -1.9 ps on two weight inputs (`wgt_data[825]`, `[824]` to `u_wgt_in/g_west[4].column_data[121]`, `[120]`; sign-off +4.47 ps, flow +10.1 ps), func FF hold +9.0 ps; shift setup +2,121.8 ps, hold +9.0 ps (`scan_en` hold +39.8 ps at FF). Commit 1b0dd01 raises the Vt stage's fix margin to 22 ps; trial t21, that stage on r21's filled database, passed the flat timing in all four sessions (func SS setup +10.14 ps, func FF hold +9.04 ps), without sign-off (r19: +10.6 ps, +10.0 ps) | open | own check, run r21 and trial t21 |
+| Four-state reset simulation | no control output unknown | tile and top pass | closed | own check, run r21 (RTL of commit 2db043f) |
+| `make signoff` from a clean checkout | every level and own check passes, with `--release` | open for the current design. Run r21 (r20's clone of commit 2db043f, taken up at the top's fill stage with commits dfba793 and e79b906): SIGNOFF PASS with `--release` at both levels (28 and 30 checks), every own check passes but the flat timing (-1.9 ps), exit 2. Run r22 (fresh clone of dfba793, moved to e79b906 during the tile's detailed route) built the tile and the top to its global route, byte-identical to r20 up to the clock tree, and ends in the top's detailed route; `make signoff` in its clone goes on from there. Release 1.0's RTL and flow: commit 609fac3, exit 0 in 382.9 minutes (run r19) | open | runs r20, r21, r22 and r19 |
+| Hand-off views of both levels | GDS, LEF, Liberty, netlist, SPEF, plain SDC, Vt-mix report by make; setup and hold tables over the input slew | `make handoff` on run r21's tree (exit 0, 22 minutes): GDS, LEF, Liberty of both levels one corner a session, netlist, SPEF, plain SDC equal to sign-off to 0.000 ps in 8 of 8 cases, Vt-mix reports. The top's routed views vary with the input slew in 2,202 of 2,202 setup tables at each corner (`req_data[0]` rising setup -653.77 ps at 10 ps and -600.62 ps at 320 ps at SS), the tile's in 314 of 314; with release 1.0's SDC, views of r20's placed top varied in 0 of 2,202, and `scripts/check_view_slew.py` fails on them. Not yet from one clean `make signoff` | open (views written from r21, not from a clean run) | run r21; run r20 (placed top) |
 
 Estimates that rest on the typical-only SRAM view or on the placed tile's views are marked as such in the run records.
 Coverage runs in CI from the freeze on.
@@ -105,16 +117,13 @@ Known weaknesses, besides the open rows above:
 - Hold repair stalled on single endpoints after the tree (run r10: 24 minutes in one repair), and a mend puts one hold
   buffer ahead of each endpoint left under the margin. In run r17 the global route's hold repair added 1,828 buffers
   (r15: 644).
-- The hold ECO on the routed top needs a detailed route with every net's guides for each round (with only the changed
-  nets' guides the router stalled at about 580 violations in trial r16). Its detailed route also moves nets that it
-  did not cut (433 in r17's round, 102 of them clock nets), so hold moves on endpoints off its list: in release 1.0,
-  which ran one round, three endpoints came out under its 12 ps margin (+7.07 ps at worst in sign-off). The flow now
-  runs a second round for those (run r19: 3 buffers, +12.16 ps in sign-off), and the fill stage took 102 minutes with
-  two rounds (r18: 47 minutes with one, on a machine about 15% faster). A round's own route can again leave endpoints under the margin, and the flow stops after two
-  rounds. The ECO runs ahead of the Vt stage, whose setup fixes can take some of its margin back (none in r19).
-- On r20's new top the hold ECO's detailed route failed in its third pass (DRT-1231: the scan enable pin of
-  `u_sampler/g_bank[1].u_noise_bank/stage[5][0]` had no access point), after 875 and 536 violations, so the top of
-  the current commit has no routed database past the ECO. The cause was not examined in this run.
+- The hold ECO on the routed top routes the whole top again from every net's guides in each round (commit dfba793).
+  Keeping the wires of the nets that a round had not cut, run r20's ECO route stopped with DRT-1231 on a pin that no
+  new buffer touched, and with only the changed nets' guides the router stalled at about 580 violations (trial r16).
+  Each full route takes about as long as the top's first detailed route (run r21: 71 and 65 minutes beside another
+  run, 0 violations after 23 passes each), and moves every net, so hold moves on endpoints off the round's list: in
+  r21 the second round, for 3 buffers, took the worst hold from +10.3 to +7.3 ps in the flow. The flow stops after two
+  rounds; the Vt stage then took the worst hold to +11.9 ps (sign-off +11.9 ps at FF).
 - `make handoff` makes ORFS's `finish` target merge the top's GDS again, so it must not run while sign-off reads the
   GDS (run r19).
 - On the routed top of r16 and r17 the worst hold at FF before the ECO was an SRAM write-data input (-12.9 ps, -7.2 ps
@@ -161,12 +170,12 @@ Makefile of commit 0ebc3a6, whose `make signoff` from a clean clone with an empt
 - Closed: every sign-off check at both levels with `--release`, the outline goals, scan-enable timing, strap widths,
   the SRAM pair leaves, the Vt shares and every own check.
 - Open at the release: the top's hold at FF is +7.07 ps against the tile's order of +10 ps; the known weaknesses
-  above. Three faults were found after the release and are repaired in commit 2db043f, whose layout is not yet
-  signed off (run r20): a tile `list_clear` in the cycle after `beat_last` leaves the closed group in the cleared lists
-  (the top never clears so early), every setup table of the top's views holds one value at all five input
-  slews, so the views hold at a `BUFx4` drive only, and the tile's scan pins face away from the top's chain order,
-  which costs about 8 mm of scan wire in the spine. Run r19, on the commits after the tag, gives +12.16 ps with a second ECO round (see the table); its build is
-  not part of release 1.0.
+  above. Three faults were found after the release and are repaired in commit 2db043f, whose layout gave SIGNOFF PASS
+  at both levels in run r21 but is not yet signed off (flat timing, and no clean run): a tile `list_clear` in the
+  cycle after `beat_last` leaves the closed group in the cleared lists (the top never clears so early), every setup
+  table of the top's views holds one value at all five input slews, so the views hold at a `BUFx4` drive only, and
+  the tile's scan pins face away from the top's chain order, which costs about 8 mm of scan wire in the spine. Run
+  r19, on the commits after the tag, gives +12.16 ps with a second ECO round; its build is not part of release 1.0.
 
 ## Layout of the repository
 
@@ -196,7 +205,7 @@ You need the machine's `signoff` command (the project's sign-off), OpenROAD-flow
 | `make tile-place`, `make top-place` | Flow of a level to detailed placement (also `-synth`, `-floorplan`, `-cts`, `-route`, `-final`) |
 | `make top-ir` | Static IR drop of the placed top at the bumps |
 | `make early` | `signoff --early` on the placed tile and the synthesized top |
-| `make signoff` | Both levels from a clean checkout to GDS (the routed top's ECO and Vt recovery included), at each level a `signoff --record` run of the checks that give the recorded figures, then `signoff --release`; the tile's sign-off runs beside the top's build and the own checks beside the top's sign-off (log in `build/signoff/own.log`): reset simulation, mutant proofs, flat timing, scan shift, utilization, channels and strap widths, Vt mix |
+| `make signoff` | Both levels from a clean checkout to GDS (the routed top's ECO and Vt recovery included), at each level a `signoff --record` run of the checks that give the recorded figures, then `signoff --release`; the tile's sign-off runs beside the top's build and the own checks beside the top's sign-off (log in `build/signoff/own.log`): reset simulation, mutant proofs, flat timing, scan shift, utilization, channels and strap widths, Vt mix. Run again in the same build folder, it goes on from the stage where it stopped and runs both sign-offs again |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF, plain SDC per mode and corner (checked against sign-off) and the Vt-mix report of both levels in `build/handoff/`; fails where a view's setup table does not change with the input slew |
 | `make ci` | Everything that continuous integration runs |
 
