@@ -168,7 +168,12 @@ vt-final:
 HANDOFF = build/handoff
 handoff:
 	test -f build/smp_tile/views/smp_tile_slow.lib || $(MAKE) --no-print-directory tile-views ORFS_NUM_CORES=$(FLOW_CORES)
-	$(MAKE) --no-print-directory top-views TILE_VIEW_STAGE=final ORFS_NUM_CORES=$(FLOW_CORES)
+	if [ -f $(TOP_RESULTS)/6_final.gds ] && [ $(TOP_RESULTS)/6_final.gds -nt $(TOP_RESULTS)/6_final.odb ]; then \
+	  echo "handoff: the top's final database and GDS are taken as they stand"; \
+	  $(MAKE) --no-print-directory top-write-views TILE_VIEW_STAGE=final ORFS_NUM_CORES=$(FLOW_CORES); \
+	else \
+	  $(MAKE) --no-print-directory top-views TILE_VIEW_STAGE=final ORFS_NUM_CORES=$(FLOW_CORES); \
+	fi
 	python3 scripts/check_view_slew.py --selftest
 	python3 scripts/check_view_slew.py $(foreach corner,slow typical fast,$(TOP_VIEWS)/smp_top_$(corner).lib) \
 	  $(foreach corner,slow typical fast,$(TILE_VIEWS)/smp_tile_$(corner).lib)

@@ -23,7 +23,7 @@ export TILE_FAST_LIB = build/smp_tile/views/smp_tile_fast.lib
 export TILE_GDS = build/smp_tile/results/asap7/smp_tile/base/6_final.gds
 endif
 
-.PHONY: top-tile-views top-synth top-floorplan top-place top-cts top-grt top-route top-final top-views top-ir top-sources top-check
+.PHONY: top-tile-views top-synth top-floorplan top-place top-cts top-grt top-route top-final top-views top-write-views top-ir top-sources top-check
 
 $(TILE_PLACED_VIEWS)/smp_tile_slow.lib: build/smp_tile/results/asap7/smp_tile/base/3_place.odb flow/smp_top/tile_views.tcl
 	mkdir -p $(TILE_PLACED_VIEWS)
@@ -63,9 +63,16 @@ top-final: top-route
 	fi
 	$(call orfs_make,smp_top,finish)
 
-# Timing views and abstract of the routed top, one corner a session
+# Timing views and abstract of the routed top, one corner a session.
+# top-write-views reads the final database as it stands; top-views makes it
+# first. ORFS's finish target merges the GDS again at every call (its rule
+# lists the phony check-klayout), so make handoff uses top-write-views where
+# the final GDS is newer than the final database.
 TOP_VIEWS = build/smp_top/views
 top-views: top-final
+	$(MAKE) --no-print-directory top-write-views
+
+top-write-views:
 	for corner in slow typical fast; do \
 	  $(call orfs_make,smp_top,run RUN_SCRIPT=flow/common/write_views.tcl \
 	    RUN_LOG_NAME_STEM=7_views_$$corner VIEW_CORNER=$$corner VIEW_DIR=$(TOP_VIEWS)) || exit 1; \

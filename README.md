@@ -124,8 +124,10 @@ Known weaknesses, besides the open rows above:
   run, 0 violations after 23 passes each), and moves every net, so hold moves on endpoints off the round's list: in
   r21 the second round, for 3 buffers, took the worst hold from +10.3 to +7.3 ps in the flow. The flow stops after two
   rounds; the Vt stage then took the worst hold to +11.9 ps (sign-off +11.9 ps at FF).
-- `make handoff` makes ORFS's `finish` target merge the top's GDS again, so it must not run while sign-off reads the
-  GDS (run r19).
+- ORFS's `finish` target merges a level's GDS again at each call, since its rule lists the phony `check-klayout`, so
+  `make signoff` merges both GDS again before its sign-off, also where it goes on from a stopped run. `make handoff`
+  takes the top's final database and GDS as they stand where the GDS is newer than the database, and copies the GDS
+  that sign-off read; up to run r21 it made the top's `finish` target again and wrote a new GDS after sign-off.
 - On the routed top of r16 and r17 the worst hold at FF before the ECO was an SRAM write-data input (-12.9 ps, -7.2 ps
   after the SRAM clock tuning), launched from a gated register that the tree clocks 54 ps before the mean, and the worst
   setup an SRAM write enable (-36.9 ps, -25.3 ps after the tuning), which the Vt stage has to mend.
