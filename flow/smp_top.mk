@@ -64,16 +64,21 @@ top-final: top-route
 	$(call orfs_make,smp_top,finish)
 
 # Timing views and abstract of the routed top, one corner a session.
-# top-write-views reads the final database as it stands; top-views makes it
-# first. ORFS's finish target merges the GDS again at every call (its rule
-# lists the phony check-klayout), so make handoff uses top-write-views where
-# the final GDS is newer than the final database.
+# top-write-views reads the final database as it stands, and writes the views
+# again only where one is missing or older than it; top-views makes the final
+# database first. ORFS's finish target merges the GDS again at every call (its
+# rule lists the phony check-klayout), so make handoff uses top-write-views
+# where the final GDS is newer than the final database.
 TOP_VIEWS = build/smp_top/views
 top-views: top-final
 	$(MAKE) --no-print-directory top-write-views
 
 top-write-views:
 	for corner in slow typical fast; do \
+	  if [ -f $(TOP_VIEWS)/smp_top_$$corner.lib ] && [ $(TOP_VIEWS)/smp_top_$$corner.lib -nt $(TOP_RESULTS)/6_final.odb ]; then \
+	    echo "top-write-views: $(TOP_VIEWS)/smp_top_$$corner.lib is newer than the final top, kept"; \
+	    continue; \
+	  fi; \
 	  $(call orfs_make,smp_top,run RUN_SCRIPT=flow/common/write_views.tcl \
 	    RUN_LOG_NAME_STEM=7_views_$$corner VIEW_CORNER=$$corner VIEW_DIR=$(TOP_VIEWS)) || exit 1; \
 	done
