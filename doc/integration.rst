@@ -13,11 +13,11 @@ every check of the project's own passed. Its databases are byte-identical to tho
 9fb98db with the sign-off calls of commit 8194dfb), so the figures below that name run r17 are r18's as well. Each
 figure names the run that gave it; run r15 (commit 7e5b0dd) is the clean sign-off before the closure changes.
 
-These notes describe the current RTL and flow. Their new layout, run r21 (``runs/r21_resumed_signoff.rst``), gave
-SIGNOFF PASS with ``--release`` at both levels, but it is not signed off: the project's flat timing read two weight
-inputs of its top 1.9 ps short of setup at SS, and it was not built by one ``make signoff`` from a clean checkout. The
-top's figures below stay those of release 1.0 (run r17) until such a run; r21's are in its record and in the README.
-``make handoff`` ran on r21's tree, and its top views vary with the input slew in every setup table. Three things differ in the views of release 1.0. Its tile keeps a group that closed in the cycle
+These notes describe the current RTL and flow. Their layout was signed off by run r22 (``make signoff``, SIGNOFF PASS
+with ``--release`` at both levels, every own check passed), whose filled top is byte-identical to run r21's and whose
+Vt stage used a fix margin of 22 ps against r21's 10 ps. The top's figures below are r21's: its timing figures are
+superseded by r22's (setup +16.54 ps at SS, hold +11.91 ps at FF, flat func SS setup +10.1 ps), which are in r22's
+record and the README. ``make handoff`` ran on r21's tree, and its top views vary with the input slew in every setup table. Three things differ in the views of release 1.0. Its tile keeps a group that closed in the cycle
 before a ``list_clear`` in the cleared lists. Its tile's ``scan_in`` pins lie at the west end of the tile's edge and its
 ``scan_out`` pins at the east end. Every setup table in its top's views holds one value at all five input slews, taken
 at the slew of a ``BUFx4`` driver, so those checks hold only where you drive the top's inputs at least as fast.
@@ -26,8 +26,9 @@ Hand-off views
 --------------
 
 ``make handoff`` writes the views of both levels from their routed databases into ``build/handoff/smp_top/`` and
-``build/handoff/smp_tile/``. The top is built on the routed tile's views, as in ``make signoff``. The views of the
-release come from ``make handoff`` on run r18's tree; they are byte-identical to those of run r17's tree.
+``build/handoff/smp_tile/``. The top is built on the routed tile's views, as in ``make signoff``. The figures below
+come from the views that ``make handoff`` wrote on run r21's tree. The views of release 1.0 come from ``make handoff``
+on run r18's tree and are byte-identical to those of run r17's tree.
 
 .. list-table::
    :header-rows: 1
@@ -42,7 +43,9 @@ release come from ``make handoff`` on run r18's tree; they are byte-identical to
      - Abstract with pins and obstructions
    * - ``*_slow.lib``, ``*_typical.lib``, ``*_fast.lib``
      - Timing models at SS, TT and FF, each written in a session of its own. Setup and hold checks are tables over the
-       input pin's slew (10, 40, 80, 160 and 320 ps).
+       input pin's slew (10, 40, 80, 160 and 320 ps). The top's views vary with the input slew in 2,202 of 2,202 setup
+       tables at each corner (run r21). At SS, for example, the rising setup of ``req_data[0]`` goes from -653.77 ps
+       at 10 ps of slew to -600.62 ps at 320 ps. ``make handoff`` fails where a setup table of the top does not vary.
    * - ``smp_top.v``, ``smp_tile.v``
      - Final netlist after Vt recovery
    * - ``smp_top.spef``, ``smp_tile.spef``
@@ -59,15 +62,15 @@ release come from ``make handoff`` on run r18's tree; they are byte-identical to
 The project's own SDC in ``constraints/`` sources the sign-off tool's procedures for the mean clock arrival, so it
 reads only where that tool is installed. It is not copied into the hand-off.
 
-In run r15 ``make handoff`` streamed both GDS files again from their unchanged DEF. Sign-off had read the GDS that the
-build wrote before that.
+Where the top's GDS is newer than its final database, ``make handoff`` takes both as they stand, so the top's GDS in
+the hand-off is the one that sign-off read.
 
 Outline and pins
 ----------------
 
-The top's figures below are read from the abstracts of run r15 and the tile's from those of run r20. ``smp_top``
-obstructs every layer from M1 to M9 over its whole outline, so no chip wire can cross it. Its signals enter only at the
-west edge and its supply only at the bumps.
+The top's figures below are read from the final database and abstract of run r21 and the tile's from those of run
+r20. ``smp_top`` obstructs every layer from M1 to M9 over its whole outline, so no chip wire can cross it. Its signals
+enter only at the west edge and its supply only at the bumps.
 
 .. list-table::
    :header-rows: 1
@@ -88,7 +91,7 @@ west edge and its supply only at the bumps.
      - ``clk`` on M4 at y = 167.628 um
      - ``clk`` on M5 at the middle of the edge, x = 38.508 um
    * - Supply pins
-     - ``VDD`` and ``VSS`` on M9, under the bumps
+     - 392 ``VDD`` and 336 ``VSS`` on M9, under the bumps
      - ``VDD`` and ``VSS`` on the M6 straps, 17 of each at a pitch of 5.4 um
    * - Signal routing
      - M2 to M7, clock nets from M4. M8 and M9 carry power only.
@@ -105,7 +108,7 @@ The ports of ``smp_top`` lie within the height of the spine, in this order from 
 the groups. The halves of the weight bus sit on the side of the spine that they feed, so your weight bus must reach the
 whole band.
 
-.. list-table:: West edge of ``smp_top``, run r15
+.. list-table:: West edge of ``smp_top``, run r21
    :header-rows: 1
    :widths: 46 26 28
 
@@ -141,9 +144,9 @@ The block has one supply pair, ``VDD`` and ``VSS``, and no other power domain. P
 ``VDD`` and one ``VSS`` bump every 50 um in each direction, each a 16 um pad. The ``VSS`` array sits half a pitch off
 the ``VDD`` array in both directions, and both are centred on the die. Four M9 straps of 2 um, 3 um apart, run under
 each column of a rail's pads, and the pieces of them inside each pad are the block's supply pins (392 for ``VDD``, 336
-for ``VSS`` in run r17). Until run r15 the straps were three of 3.6 um, with 294 and 252 pins.
+for ``VSS`` in run r21).
 
-.. list-table:: Bump pads, run r15
+.. list-table:: Bump pads, run r21
    :header-rows: 1
    :widths: 14 18 34 34
 
@@ -176,8 +179,8 @@ not in these figures and is yours to budget.
      - Power at TT
    * - ``smp_top``
      - 1.6%
-     - ``VDD`` 0.532%, ``VSS`` 1.156% (run r17)
-     - 178.69 mW (run r17)
+     - ``VDD`` 0.503%, ``VSS`` 0.609% (run r21)
+     - 181.38 mW (run r21)
    * - ``smp_tile``
      - 0.4%
      - ``VDD`` 0.230%, ``VSS`` 0.249% (run r20)
@@ -187,9 +190,8 @@ Both powers are sign-off's, on the testbench workload at 1.111 ns. The top's IR 
 with the tile's power from its own run and each SRAM with the 2 mW that the specification gives. Every figure in the
 table is an estimate, because the SRAM has a typical view only.
 
-The top's IR figures above are run r17's, on the 2 um straps (run r15 on 3.6 um straps: ``VDD`` 0.627%, ``VSS`` 1.029%).
 At the design estimate of 49 mW a tile, the project's own IR run on the placed top of trial r16 gave ``VDD`` 1.39% and
-``VSS`` 1.46% on the 2 um straps, against 1.34% and 1.40% at 48 mW on the old straps (run r04).
+``VSS`` 1.46%, still within the top's share.
 
 Clock
 -----
@@ -201,7 +203,7 @@ a lower tile, each through a buffer of its own beside the pin, and the top's reg
 registers are clocked at the arrival of the tile registers, which is the tile pin's arrival plus the tile's own
 insertion delay from its view.
 
-.. list-table:: Mean clock arrival at the registers, from the views of runs r17 (``smp_top``) and r20 (``smp_tile``)
+.. list-table:: Mean clock arrival at the registers, from the views of runs r21 (``smp_top``) and r20 (``smp_tile``)
    :header-rows: 1
    :widths: 30 35 35
 
@@ -209,16 +211,16 @@ insertion delay from its view.
      - ``smp_top``, from ``clk``
      - ``smp_tile``, from its ``clk``
    * - slow (SS)
-     - 912.3 ps
+     - 904.0 ps
      - 253.8 ps
    * - typical (TT)
-     - 707.3 ps
+     - 706.8 ps
      - 187.3 ps
    * - fast (FF)
-     - 588.2 ps
+     - 591.4 ps
      - 149.6 ps
 
-.. list-table:: Clock results of ``smp_top``, run r17
+.. list-table:: Clock results of ``smp_top``, run r21
    :header-rows: 1
    :widths: 40 30 30
 
@@ -227,24 +229,25 @@ insertion delay from its view.
      - Result
    * - Port registers from the mean arrival
      - 55.5 ps at every corner
-     - 35.0 ps at SS, 33.1 ps at TT and at FF (run r15: 37.8, 34.3, 31.4 ps)
+     - 28.9 ps at SS, 26.1 ps at TT, 25.0 ps at FF
    * - Clock slew at TT
      - 60 ps
-     - 29.3 ps, 0 of 6,869 pins over
+     - 28.3 ps, 0 of 6,869 pins over
 
 Every port budget counts from the clock as it reaches the block's registers, not from ``clk``. The procedure that the
 SDC sources takes the latency of every register clock pin at each corner (midway between early and late, with the tiles
 and SRAMs left out) and their mean. It then names as reference pin (``-reference_pin``) the register whose rising edge
 lies nearest that mean at every corner. An input budget of 450 ps thus gives your logic 450 ps after the edge reaches
-that register, which is about 912.3 ps after it reaches ``clk`` at SS in run r17 (871.8 ps in run r15). To use the
-budgets as they stand, balance your tree so that your registers on each interface see the edge at the block's mean
-arrival, which means that you treat ``clk`` as a sink with the insertion delay of the table at each corner. Any skew
-that your tree leaves against that mean comes out of the budget.
+that register, which is about 904.0 ps after it reaches ``clk`` at SS in run r21. To use the budgets as they stand,
+balance your tree so that your registers on each interface see the edge at the block's mean arrival, which means that
+you treat ``clk`` as a sink with the insertion delay of the table at each corner. Any skew that your tree leaves
+against that mean comes out of the budget.
 
 Each SRAM pair has a clock leaf buffer of its own between its two clock pins. After routing, the flow moves the Vt of
 the clock cells that serve a pair alone until the pair lies within 10 ps of the register mean at SS and FF. On the
-routed top of run r17 that took the pair means from 16.3 ps before to 37.2 ps after the register mean to within
-12.4 ps (one pair misses the 10 ps window).
+routed top of run r21 that took the pair means from between 15.1 ps before and 28.4 ps after the register mean to
+between 13.2 ps before and 9.8 ps after it. Two pair corners stay outside the 10 ps window, both at FF:
+``clkleaf_sram_1`` at -12.2 ps and ``clkleaf_sram_4`` at -13.2 ps.
 
 Port budgets
 ------------
@@ -302,9 +305,10 @@ more than 320 ps of slew.
 
 The weight, request and token budgets are the specification's (section Targets), and every other port gets half the
 period. In functional mode the setup of the paths into the tiles' ``scan_in`` pins is left out (128 endpoints in run
-r17), because they only shift and the tile registers ignore them while ``scan_en`` is low. Their hold is checked. In
-run r17 the worst slack of the top over all paths, both modes and every corner was +11.4 ps of setup at SS and
-+7.07 ps of hold at FF.
+r21), because they only shift and the tile registers ignore them while ``scan_en`` is low. Their hold is checked. In
+run r21 the worst slack of the top over all paths, both modes and every corner was +4.47 ps of setup at SS, from
+``wgt_data[825]`` to ``u_wgt_in/g_west[4].column_data[121]``, and +11.91 ps of hold at FF, from
+``u_wgt_in/g_west[5].column_data[96]`` QN to ``u_sampler/g_bank[0].u_candidate_bank/stage[7][11]`` SI.
 
 The tile's ports all face the spine, and each has 65% of the period outside the tile and 35% inside, counted from the
 tile's own mean arrival.
@@ -364,7 +368,7 @@ low in functional operation.
      - Low from the first clock edge at which ``rst_n`` is sampled low through the third cycle in which it is high
        again
    * - ``req_ready``
-     - High within 8 cycles after ``rst_n`` rises. In the four-state simulation of run r15 (8 cycles of reset, idle
+     - High within 8 cycles after ``rst_n`` rises. In the four-state simulation of run r21 (8 cycles of reset, idle
        inputs) it rose at the fourth edge after ``rst_n`` rose.
    * - ``wgt_ready``
      - High only after a START has been taken
@@ -394,12 +398,13 @@ threaded east to west. On the tile's south edge the scan inputs ``scan_in[0]`` t
 At the top, chain i runs through the top's own band i, then through chain i of every tile, column by column from the
 east with the lower tile first (``u_tile_15``, ``u_tile_7``, ``u_tile_14``, ``u_tile_6`` and so on to ``u_tile_0``).
 Each hop into the next column runs from the scan outputs at the west end of one tile to the scan inputs at the east end
-of the next, which face them across the 9.990 um channel on the other side of the spine. A lockup latch (``DLLx1``)
-follows each tile, because the tile's registers are clocked later than the next ones, and holds its bit for half a
-cycle without adding a shift cycle. The last latch opens only at the falling edge, so a
-rising-edge scan register beside the port (``scan_tail_i``) drives ``scan_out[i]`` and adds one cycle.
+of the next, which face them across the channel between the tile columns (9.976 to 10.024 um in run r21) on the other
+side of the spine. A lockup latch (``DLLx1``) follows each tile, because the tile's registers are clocked later than
+the next ones, and holds its bit for half a cycle without adding a shift cycle. The last latch opens only at the
+falling edge, so a rising-edge scan register beside the port (``scan_tail_i``) drives ``scan_out[i]`` and adds one
+cycle.
 
-.. list-table:: Chains of ``smp_top``, from the scan shift simulation of run r15
+.. list-table:: Chains of ``smp_top``, from the scan shift simulation of run r21
    :header-rows: 1
    :widths: 10 16 18 12 20 24
 
@@ -459,19 +464,19 @@ rising-edge scan register beside the port (``scan_tail_i``) drives ``scan_out[i]
      - inverted
 
 Each chain also holds 16 lockup latches. With the tile's final netlist in every tile, the eight chains hold 70,645
-flops and 128 latches. The tile alone has 3,994 flops in chains of 499, with 500 in chains 3 and 7 (runs r15 and
+flops and 128 latches (run r21). The tile alone has 3,994 flops in chains of 499, with 500 in chains 3 and 7 (run
 r20), and each of its chains inverts where its length is odd. A full load of the top takes 8,843 shift cycles,
-88.43 us at 10 ns.
+88.43 us at 10 ns (run r21).
 
 ``scan_en`` is not registered. It runs to the scan enable of every flop, the test enable of every clock gate and the
 ``scan_en`` pin of every tile, so it must settle within one 10 ns shift cycle. The layout flow therefore gives paths
 from ``scan_en`` nine functional periods in functional mode, which lets it repair the shift paths for hold at
 1.111 ns. That exception rests on the shift mode, which leaves ``scan_en`` free and times its tree with its port budget
 at the 10 ns shift clock at both levels (5,000 ps at the top, 6,500 ps at the tile). Timed so, ``scan_en`` has
-+2,170.8 ps of setup at SS and +21.3 ps of hold at FF in the tile (run r20), and +2,421.9 ps (at
-``u_tile_14/scan_en``) and +37.8 ps in the top through the tiles' views (run r17). Flat, through every tile's netlist,
-it has +2,360.4 ps and +36.5 ps (run r17). You must hold ``scan_en`` low in functional operation and give it the
-budget above in shift.
++2,170.8 ps of setup at SS and +21.3 ps of hold at FF in the tile (the tile of run r20, read again in run r21), and
++2,193.4 ps (at ``u_tile_7/scan_en``) and +37.9 ps in the top through the tiles' views (run r21). Flat, through every
+tile's netlist, it has +2,121.8 ps and +39.8 ps (run r21). You must hold ``scan_en`` low in functional operation and
+give it the budget above in shift.
 
 Tile timing views
 -----------------
@@ -488,7 +493,7 @@ netlist and extracted wires, each tile's clock tree hanging on the top's tree, o
 corner. Sign-off's
 own timing of the top reads the views as they are.
 
-.. list-table:: Timing of ``smp_top`` through the tile views and flat, run r17
+.. list-table:: Timing of ``smp_top`` through the tile views and flat, run r21
    :header-rows: 1
    :widths: 40 30 30
 
@@ -496,21 +501,23 @@ own timing of the top reads the views as they are.
      - Sign-off, tile views
      - Flat timing
    * - Setup at SS, functional mode
-     - +11.4 ps
-     - +10.6 ps
+     - +4.47 ps
+     - -1.9 ps, fails
    * - Hold at FF, functional mode
-     - +7.07 ps
-     - +7.1 ps
+     - +11.91 ps
+     - +9.0 ps
    * - Setup at SS, shift mode
-     - +2,421.9 ps
-     - +2,360.4 ps
+     - +2,193.4 ps
+     - +2,121.8 ps
    * - Hold at FF, shift mode
-     - +7.07 ps
-     - +7.1 ps
+     - +11.9 ps
+     - +9.0 ps
 
-The flat run timed 149,497 endpoints in functional mode and 221,093 in shift mode, where ``scan_en`` is timed. If you
-time the chip with the top's netlist and the tile's views, expect the views to read setup up to about 6 ps kinder than
-the flat result (run r15: +12.0 against +6.3 ps; run r17: +11.4 against +10.6 ps). To time through the tiles yourself,
+The flat timing of run r21 fails setup at SS in functional mode by 1.9 ps on two weight inputs, from ``wgt_data[825]``
+and ``wgt_data[824]`` to ``u_wgt_in/g_west[4].column_data[121]`` and ``[120]``, which sign-off reads at +4.47 ps
+through the tile views. The flat run timed 149,480 endpoints in functional mode and 221,074 in shift mode, where
+``scan_en`` is timed. If you time the chip with the top's netlist and the tile's views, expect the views to read setup
+kinder than the flat result, by 6.4 ps in run r21 (+4.47 against -1.9 ps). To time through the tiles yourself,
 read the top's SPEF first and then the tile's SPEF into every tile instance, because a net read at the top replaces what
 a tile has added to it.
 
@@ -522,7 +529,7 @@ after Vt recovery, with setup and hold still met. Vt recovery moves cells outsid
 to LVT, where the paths through them keep 15 ps of setup slack at SS. The three Vt of a cell share one layout, so no
 wire changes.
 
-.. list-table:: Vt mix, runs r20 (tile) and r17 (top)
+.. list-table:: Vt mix, runs r20 (tile) and r21 (top)
    :header-rows: 1
    :widths: 28 14 14 14 30
 
@@ -537,43 +544,39 @@ wire changes.
      - 84.19%
      - 0.0114 mW
    * - ``smp_top`` before recovery
-     - 13.0%
-     - 17.7%
-     - 69.3%
-     -
-   * - ``smp_top`` (53,013 cells)
-     - 0.91%
-     - 10.32%
-     - 88.77%
-     - 1.3089 mW
+     - 12.98%
+     - 17.69%
+     - 69.34%
+     - 1.3680 mW
+   * - ``smp_top`` (53,133 cells)
+     - 0.87%
+     - 9.53%
+     - 89.61%
+     - 1.3082 mW
 
 Counted as the Vt-mix report of ``make handoff`` counts, the tile's databases of run r20 give 0.0745 mW of leakage at
-TT before recovery (22.8% SLVT, 67.8% RVT) and 0.0114 mW after it. On run r17's databases the Vt-mix report of
-``make handoff`` (excerpt in ``runs/r17_vt_mix.rst``) gives 0.0794 mW for the top's own cells before recovery (13.0%
-SLVT, 69.3% RVT) and 0.0199 mW after it, with 0.0791 mW and 0.0113 mW for that run's tile. The top's figure counts its
-own cells alone, with the tiles and SRAMs left out, so the whole block draws the top's own leakage, sixteen times the
-tile's and the SRAMs': 2.634 mW before and 1.490 mW after recovery in run r17 (estimates, since the SRAM view is
-typical only).
+TT before recovery (22.8% SLVT, 67.8% RVT) and 0.0114 mW after it. The top's leakage in the table includes its ten
+SRAMs. On run r21's databases the Vt-mix report of ``make handoff`` gives 0.0790 mW for the top's own cells before
+recovery (13.0% SLVT, 69.3% RVT) and 0.0192 mW after it. That figure counts the top's own cells alone, with the tiles
+and SRAMs left out, so the whole block draws the top's own leakage, sixteen times the tile's and the SRAMs' 1.289 mW:
+2.560 mW before and 1.491 mW after recovery in run r21 (estimates, since the SRAM view is typical only).
 
 Known limits
 ------------
 
 These margins are thin or are not yet checked on the current commit:
 
-- The figures of this guide come from run r17, whose build was ``make signoff`` of commit 9fb98db and whose sign-off
-  calls were those of commit 8194dfb, and from runs r15 and r16 where named. Run r18, the release run of commit
-  0ebc3a6, gave databases byte-identical to r17's. The tile's figures that name run r20 come from the tile of commit
-  2db043f, which is not the tile of this release.
-- The last hold fixes are a buffer ECO on the routed top, ahead of the Vt stage, in one round. In run r17 sign-off
-  reads +7.07 ps of hold at FF, at the write data ``wd_in[24]`` of ``u_bitmap/u_sram_r1_b1``; that endpoint and two
-  more came out of the ECO's placement and detailed route under its 12 ps margin without having been on its list. In
-  run r15 the margin was +0.5 ps, on a scan hop mended by a clock leaf buffer's Vt. After the release, run r19
-  (commit 609fac3) ran a second ECO round, one buffer ahead of each of those three endpoints, and sign-off read
-  +12.16 ps of hold at FF; no views of that build are handed off.
-- The worst data slew at SS was 298.7 ps against the limit of 320 ps in run r17, at
-  ``u_wgt_in/g_west[4].column_data[31]`` D.
-- DRC ran on the 448 windows of 2,240 that the tool draws, with no marker there, and not on the whole die.
-- One SRAM pair stays 12.4 ps from the register mean after its Vt tuning, outside the 10 ps window.
+- The top's figures of this guide come from run r21, the tile's from run r20, whose tile r21 reused, and others from
+  the runs named with them. Run r21 took up run r20's build at the top's fill stage, so it is not one ``make signoff``
+  from a clean checkout.
+- The flat timing of run r21 fails setup at SS by 1.9 ps on two weight inputs, as described under Tile timing views.
+- The last hold fixes are a buffer ECO on the routed top, ahead of the Vt stage, in two rounds, and each round routes
+  the top again from every net's guides. In run r21 the first round put 102 buffers ahead of 85 endpoints and the
+  second 3 buffers ahead of 3 endpoints, 105 in all. The second round's route moved hold elsewhere and left one
+  endpoint under the ECO's 12 ps margin (+7.3 ps in the flow), which the Vt stage then raised to +11.9 ps.
+- The worst data slew at SS was 306.1 ps against the limit of 320 ps in run r21, at ``u_bitmap/_4225_/A2``.
+- DRC ran on the 448 windows of 2,240 that the tool draws in run r21, with no marker there, and not on the whole die.
+- Two SRAM pair corners stay outside the 10 ps window after the Vt tuning, as described under Clock.
 - Power and IR drop rest on the SRAM's typical-only view and are estimates.
 - The timing views carry no derate and assume a sharp clock edge, as described above.
 - Three compare points of the ``rtl`` check (``u_sampler.u_multiplier.digits[21..23]``) rest on random cycles.

@@ -361,16 +361,14 @@ Overflow and DRC are blank where the run stopped before global or detailed routi
      -
      - r21_resumed_signoff
    * - r22
-     - dfba793, e79b906
+     - dfba793, e79b906, 64a95c0
      - both
-     - ``make signoff`` from a clean checkout at 14 flow threads, beside r21 at the lowest CPU priority; the tile
-       and the top up to its global route built (tile and top clock-tree databases byte-identical to r20's), then held
-       at the start of the top's detailed route, where the kernel's OOM killer ended that route beside r21's
-       sign-off; the rest was stopped by hand. To be taken up by ``make signoff`` in the same clone
-     -
-     -
-     -
-     -
-     -
-     -
-     - r21_resumed_signoff
+     - ``make signoff`` from a clean checkout in two sittings (the second from the top's detailed route on, at
+       64a95c0): SIGNOFF PASS with ``--release`` at both levels, every own check passed, exit 0
+     - +16.5
+     - 0.0
+     - +11.9
+     - 0
+     - 0
+     - 6,861.7
+     - r22_make_signoff

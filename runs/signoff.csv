@@ -27,8 +27,8 @@ smp_top,exceptions,2
 smp_top,group_overhead_cycles,1
 smp_top,hold_slack_ns,0.011911
 smp_top,period_ns,1.111
-smp_top,power_mw,181.38
-smp_top,setup_slack_ns,0.004474
+smp_top,power_mw,181.394
+smp_top,setup_slack_ns,0.016535
 smp_top,synth_cells,30954
 smp_top,timed_endpoints,41910
 smp_top,wire_length_um,1.09561e+06

@@ -11,9 +11,11 @@ The picture is drawn by `scripts/layout_png.py` from r21's final top, the layout
 tile of run r20, which r21 reused, is in `runs/smp_tile_layout.png`, the placed top of an earlier run in
 `runs/smp_top_placed.png`.
 
-**The current RTL, constraints and flow are not signed off.** Run r21 gave SIGNOFF PASS with `--release` at both
-levels, but one own check, the flat timing, fails on its top by 1.9 ps, and no single `make signoff` from a clean
-checkout of the current commit has passed.
+**The current RTL, constraints and flow are signed off by run r22** (`runs/r22_make_signoff.rst`): `make signoff`
+in a fresh clone, made in two sittings (first at commits dfba793 and e79b906 up to the top's global route, then at
+commit 64a95c0 from the top's detailed route on), gave SIGNOFF PASS with `--release` at both levels and passed every
+own check (exit 0): top setup +16.54 ps at SS, hold +11.91 ps at FF, flat timing func SS setup +10.1 ps. `make handoff`
+on its tree had not ended when this was written, so the hand-off row below still rests on run r21.
 
 Commit 2db043f repairs three faults of release 1.0 (with the view check of commit ecc3784), and each needs a new layout
 of both levels:
@@ -91,7 +93,7 @@ RTL freeze is declared. The die outline is 695.974 x 319.410 um (2.18:1, 222,301
 | Tile static IR drop | 0.4% | 0.21% | closed (tile) | signoff, run r02 |
 | Top clock tree | groups balanced, hold repairable | groups within 21.5 ps at SS and 28.7 ps at FF, 348 delay cells, 656 leaf buffers moved to their registers and 47 added; trunk in the row band, whose global-route estimate put the register mean 22 ps after the tree's (r12: 153 ps); setup -21.6 ps, hold +6.8 ps before 1,327 mend buffers | closed | run r14 (commit 78860ea); r15's tree is byte-identical |
 | Top routing and GDS | no overflow, no DRC marker | global route 0 overflow in 42 minutes with its repair, detailed route 0 violations in 49 minutes (run r20); each hold ECO round routes the top again from every net's guides, 0 violations after 23 passes (71 and 65 minutes, run r21); signoff routing, DRC (448 of 2,240 windows, drawn by the tool), LVS (metal traced to the cells' pins) and equivalence pass | closed | signoff, run r21 |
-| Top setup and hold, routed, every mode and corner | no negative slack | setup +4.47 ps at SS, hold +11.91 ps at FF, in both modes at every corner, through the tile's views (r19: +11.38 ps, +12.16 ps; release 1.0: +11.39 ps, +7.07 ps) | closed | signoff, run r21 |
+| Top setup and hold, routed, every mode and corner | no negative slack | setup +16.54 ps at SS, hold +11.91 ps at FF, in both modes at every corner, through the tile's views (r21 with a fix margin of 10 ps: +4.47 ps, +11.91 ps) | closed | signoff, run r22 |
 | Top slew, capacitance, port buffers | signoff electrical | 0 pins over; worst slew 306.1 ps at SS (limit 320; r19: 298.7 ps), worst capacitance 14.09 fF at FF | closed | signoff, run r21 |
 | Top full signoff | SIGNOFF PASS with `--release` | SIGNOFF PASS with `--release`, 30 checks, 181.38 mW at TT (estimate: the SRAM has a typical view only) | closed | signoff, run r21 |
 | Top clock slew | at most 60 ps at TT | 28.3 ps, 0 of 6,869 pins over (r19: 29.3 ps) | closed | signoff, run r21 |
@@ -101,9 +103,9 @@ RTL freeze is declared. The die outline is 695.974 x 319.410 um (2.18:1, 222,301
 | Vt mix after recovery, top | SLVT at most 25%, RVT at least 35% | 0.87% SLVT, 89.61% RVT of 53,133 cells (from 13.0% and 69.3%), 1.3082 mW leakage at TT (r19: 0.91%, 88.78% of 53,016, 1.3089 mW); with the fix margin of 22 ps of commit 1b0dd01, trial t21 gave 1.1% SLVT and 88.9% RVT in the flow | closed | own check, run r21 |
 | Scan shift through every chain | every chain | tile: 8 chains, 3,994 flops (scan inputs at the east end); top with the tiles' final netlists: 8 chains, 70,645 flops | closed | own check, run r21 |
 | Top utilization, pins, supply layers, chains (`check_placed.py`) | the plan's | 56 of 56 items pass on the final top, 28 of 28 on the final tile | closed | own check, run r21 |
-| Flat timing of the hierarchy | no negative slack | **fails on run r21's database**: func SS setup -1.9 ps on two weight inputs (`wgt_data[825]`, `[824]` to `u_wgt_in/g_west[4].column_data[121]`, `[120]`; sign-off +4.47 ps, flow +10.1 ps), func FF hold +9.0 ps; shift setup +2,121.8 ps, hold +9.0 ps (`scan_en` hold +39.8 ps at FF). Commit 1b0dd01 raises the Vt stage's fix margin to 22 ps; trial t21, that stage on r21's filled database, passed the flat timing in all four sessions (func SS setup +10.14 ps, func FF hold +9.04 ps), without sign-off (r19: +10.6 ps, +10.0 ps) | open | own check, run r21 and trial t21 |
+| Flat timing of the hierarchy | no negative slack | func SS setup +10.1 ps, func FF hold +9.0 ps, shift SS setup +2,121.8 ps, shift FF hold +9.0 ps (run r21 with the fix margin of 10 ps: -1.9 ps on two weight inputs) | closed | own check, run r22 |
 | Four-state reset simulation | no control output unknown | tile and top pass | closed | own check, run r21 (RTL of commit 2db043f) |
-| `make signoff` from a clean checkout | every level and own check passes, with `--release` | open for the current design. Run r21 (r20's clone of commit 2db043f, taken up at the top's fill stage with commits dfba793 and e79b906): SIGNOFF PASS with `--release` at both levels (28 and 30 checks), every own check passes but the flat timing (-1.9 ps), exit 2. Run r22 (fresh clone of dfba793, moved to e79b906 during the tile's detailed route) built the tile and the top to its global route, byte-identical to r20 up to the clock tree, and ends in the top's detailed route; `make signoff` in its clone goes on from there. Release 1.0's RTL and flow: commit 609fac3, exit 0 in 382.9 minutes (run r19) | open | runs r20, r21, r22 and r19 |
+| `make signoff` from a clean checkout | every level and own check passes, with `--release` | run r22: SIGNOFF PASS with `--release` at both levels (28 and 30 checks), every own check passes, exit 0; a fresh clone of dfba793 built to the top's global route, then taken up at commit 64a95c0 (the commits between change only the tile-views rule and the Vt fix margin, which no stage built before had read); the filled top is byte-identical to r21's | closed | run r22 |
 | Hand-off views of both levels | GDS, LEF, Liberty, netlist, SPEF, plain SDC, Vt-mix report by make; setup and hold tables over the input slew | `make handoff` on run r21's tree (exit 0, 22 minutes): GDS, LEF, Liberty of both levels one corner a session, netlist, SPEF, plain SDC equal to sign-off to 0.000 ps in 8 of 8 cases, Vt-mix reports. The top's routed views vary with the input slew in 2,202 of 2,202 setup tables at each corner (`req_data[0]` rising setup -653.77 ps at 10 ps and -600.62 ps at 320 ps at SS), the tile's in 314 of 314; with release 1.0's SDC, views of r20's placed top varied in 0 of 2,202, and `scripts/check_view_slew.py` fails on them. Not yet from one clean `make signoff` | open (views written from r21, not from a clean run) | run r21; run r20 (placed top) |
 
 Estimates that rest on the typical-only SRAM view or on the placed tile's views are marked as such in the run records.
