@@ -525,7 +525,10 @@ cell share one layout, so no wire changes. In run r08 this took setup from -15.7
 cell to slow on the failing hold paths, which are RVT already. A setup path counts as failing under 22 ps
 (``VT_FIX_SETUP_MARGIN``). With 10 ps, run r21's stage ended at +10.1 ps, sign-off read +4.5 ps and the flat timing
 -1.9 ps on the same weight input. At 22 ps, on the same filled database, the stage moved 588 cells against 94, and the
-flat timing read +10.1 ps with hold unchanged (trial t21).
+flat timing read +10.1 ps with hold unchanged (trial t21; run r22 gave the same, with sign-off at +16.54 ps). The
+flat timing reads the input paths 6.4 ps worse than sign-off because, with the tiles as cells, the SDC's mean clock
+arrival counts the tile registers and names one of them as the budgets' reference pin (run r22; integration notes,
+section Tile timing views).
 
 The balance works on placement parasitics, and the routed wires move some groups. In run r10 the group of
 ``u_wgt_in/act_load`` came 79.7 ps after the mean arrival at SS, against sign-off's 55.5 ps for registers on port

@@ -7,18 +7,13 @@ Ettlingen-SMP (``smp_top``) is the sampling logits head of an LLM accelerator, a
 its west edge. You place ``smp_top`` as one block. The tile lies inside it and is described here where its own views
 are handed off too. What the ports do is specified in the interface specification.
 
-This is release 1.0 (tag ``v1.0``). Run r18, ``make signoff`` from a clean checkout of commit 0ebc3a6, signed both
-levels off with ``signoff --release``: SIGNOFF PASS for ``smp_tile`` (28 checks) and for ``smp_top`` (30 checks), and
-every check of the project's own passed. Its databases are byte-identical to those of run r17 (the build of commit
-9fb98db with the sign-off calls of commit 8194dfb), so the figures below that name run r17 are r18's as well. Each
-figure names the run that gave it; run r15 (commit 7e5b0dd) is the clean sign-off before the closure changes.
+This is release 1.1. Run r22, ``make signoff`` in a fresh clone with an empty build folder, signed both levels off
+with ``signoff --release``: SIGNOFF PASS for ``smp_tile`` (28 checks) and for ``smp_top`` (30 checks), and every check
+of the project's own passed. ``make handoff`` on its tree wrote the views described here. Each figure names the run
+that gave it. Run r22 built the tile again, and its databases are byte-identical to those of run r20.
 
-These notes describe the current RTL and flow. Their layout was signed off by run r22 (``make signoff``, SIGNOFF PASS
-with ``--release`` at both levels, every own check passed), whose filled top is byte-identical to run r21's and whose
-Vt stage used a fix margin of 22 ps against r21's 10 ps. The top's figures below are r21's: its timing figures are
-superseded by r22's (setup +16.54 ps at SS, hold +11.91 ps at FF, flat func SS setup +10.1 ps), which are in r22's
-record and the README. ``make handoff`` ran on r21's tree, and its top views vary with the input slew in every setup table. Three things differ in the views of release 1.0. Its tile keeps a group that closed in the cycle
-before a ``list_clear`` in the cleared lists. Its tile's ``scan_in`` pins lie at the west end of the tile's edge and its
+Three things differ in the views of release 1.0 (run r18). Its tile keeps a group that closed in the cycle before a
+``list_clear`` in the cleared lists. Its tile's ``scan_in`` pins lie at the west end of the tile's edge and its
 ``scan_out`` pins at the east end. Every setup table in its top's views holds one value at all five input slews, taken
 at the slew of a ``BUFx4`` driver, so those checks hold only where you drive the top's inputs at least as fast.
 
@@ -27,7 +22,7 @@ Hand-off views
 
 ``make handoff`` writes the views of both levels from their routed databases into ``build/handoff/smp_top/`` and
 ``build/handoff/smp_tile/``. The top is built on the routed tile's views, as in ``make signoff``. The figures below
-come from the views that ``make handoff`` wrote on run r21's tree. The views of release 1.0 come from ``make handoff``
+come from the views that ``make handoff`` wrote on run r22's tree. The views of release 1.0 come from ``make handoff``
 on run r18's tree and are byte-identical to those of run r17's tree.
 
 .. list-table::
@@ -44,7 +39,7 @@ on run r18's tree and are byte-identical to those of run r17's tree.
    * - ``*_slow.lib``, ``*_typical.lib``, ``*_fast.lib``
      - Timing models at SS, TT and FF, each written in a session of its own. Setup and hold checks are tables over the
        input pin's slew (10, 40, 80, 160 and 320 ps). The top's views vary with the input slew in 2,202 of 2,202 setup
-       tables at each corner (run r21). At SS, for example, the rising setup of ``req_data[0]`` goes from -653.77 ps
+       tables at each corner (run r22). At SS, for example, the rising setup of ``req_data[0]`` goes from -653.77 ps
        at 10 ps of slew to -600.62 ps at 320 ps. ``make handoff`` fails where a setup table of the top does not vary.
    * - ``smp_top.v``, ``smp_tile.v``
      - Final netlist after Vt recovery
@@ -68,9 +63,9 @@ the hand-off is the one that sign-off read.
 Outline and pins
 ----------------
 
-The top's figures below are read from the final database and abstract of run r21 and the tile's from those of run
-r20. ``smp_top`` obstructs every layer from M1 to M9 over its whole outline, so no chip wire can cross it. Its signals
-enter only at the west edge and its supply only at the bumps.
+The figures below are read from the final databases and abstracts of run r22. ``smp_top`` obstructs every layer from
+M1 to M9 over its whole outline, so no chip wire can cross it. Its signals enter only at the west edge and its supply
+only at the bumps.
 
 .. list-table::
    :header-rows: 1
@@ -108,7 +103,7 @@ The ports of ``smp_top`` lie within the height of the spine, in this order from 
 the groups. The halves of the weight bus sit on the side of the spine that they feed, so your weight bus must reach the
 whole band.
 
-.. list-table:: West edge of ``smp_top``, run r21
+.. list-table:: West edge of ``smp_top``, run r22
    :header-rows: 1
    :widths: 46 26 28
 
@@ -144,9 +139,9 @@ The block has one supply pair, ``VDD`` and ``VSS``, and no other power domain. P
 ``VDD`` and one ``VSS`` bump every 50 um in each direction, each a 16 um pad. The ``VSS`` array sits half a pitch off
 the ``VDD`` array in both directions, and both are centred on the die. Four M9 straps of 2 um, 3 um apart, run under
 each column of a rail's pads, and the pieces of them inside each pad are the block's supply pins (392 for ``VDD``, 336
-for ``VSS`` in run r21).
+for ``VSS`` in run r22).
 
-.. list-table:: Bump pads, run r21
+.. list-table:: Bump pads, run r22
    :header-rows: 1
    :widths: 14 18 34 34
 
@@ -179,12 +174,12 @@ not in these figures and is yours to budget.
      - Power at TT
    * - ``smp_top``
      - 1.6%
-     - ``VDD`` 0.503%, ``VSS`` 0.609% (run r21)
-     - 181.38 mW (run r21)
+     - ``VDD`` 0.503%, ``VSS`` 0.609% (run r22)
+     - 181.39 mW (run r22)
    * - ``smp_tile``
      - 0.4%
-     - ``VDD`` 0.230%, ``VSS`` 0.249% (run r20)
-     - 7.3441 mW per tile (run r20)
+     - ``VDD`` 0.230%, ``VSS`` 0.249% (run r22)
+     - 7.3441 mW per tile (run r22)
 
 Both powers are sign-off's, on the testbench workload at 1.111 ns. The top's IR analysis loads each tile's supply pins
 with the tile's power from its own run and each SRAM with the 2 mW that the specification gives. Every figure in the
@@ -203,7 +198,7 @@ a lower tile, each through a buffer of its own beside the pin, and the top's reg
 registers are clocked at the arrival of the tile registers, which is the tile pin's arrival plus the tile's own
 insertion delay from its view.
 
-.. list-table:: Mean clock arrival at the registers, from the views of runs r21 (``smp_top``) and r20 (``smp_tile``)
+.. list-table:: Mean clock arrival at the registers, from the views of run r22
    :header-rows: 1
    :widths: 30 35 35
 
@@ -220,7 +215,7 @@ insertion delay from its view.
      - 591.4 ps
      - 149.6 ps
 
-.. list-table:: Clock results of ``smp_top``, run r21
+.. list-table:: Clock results of ``smp_top``, run r22
    :header-rows: 1
    :widths: 40 30 30
 
@@ -238,14 +233,14 @@ Every port budget counts from the clock as it reaches the block's registers, not
 SDC sources takes the latency of every register clock pin at each corner (midway between early and late, with the tiles
 and SRAMs left out) and their mean. It then names as reference pin (``-reference_pin``) the register whose rising edge
 lies nearest that mean at every corner. An input budget of 450 ps thus gives your logic 450 ps after the edge reaches
-that register, which is about 904.0 ps after it reaches ``clk`` at SS in run r21. To use the budgets as they stand,
+that register, which is about 904.0 ps after it reaches ``clk`` at SS in run r22. To use the budgets as they stand,
 balance your tree so that your registers on each interface see the edge at the block's mean arrival, which means that
 you treat ``clk`` as a sink with the insertion delay of the table at each corner. Any skew that your tree leaves
 against that mean comes out of the budget.
 
 Each SRAM pair has a clock leaf buffer of its own between its two clock pins. After routing, the flow moves the Vt of
 the clock cells that serve a pair alone until the pair lies within 10 ps of the register mean at SS and FF. On the
-routed top of run r21 that took the pair means from between 15.1 ps before and 28.4 ps after the register mean to
+routed top of run r22 that took the pair means from between 15.1 ps before and 28.4 ps after the register mean to
 between 13.2 ps before and 9.8 ps after it. Two pair corners stay outside the 10 ps window, both at FF:
 ``clkleaf_sram_1`` at -12.2 ps and ``clkleaf_sram_4`` at -13.2 ps.
 
@@ -305,9 +300,9 @@ more than 320 ps of slew.
 
 The weight, request and token budgets are the specification's (section Targets), and every other port gets half the
 period. In functional mode the setup of the paths into the tiles' ``scan_in`` pins is left out (128 endpoints in run
-r21), because they only shift and the tile registers ignore them while ``scan_en`` is low. Their hold is checked. In
-run r21 the worst slack of the top over all paths, both modes and every corner was +4.47 ps of setup at SS, from
-``wgt_data[825]`` to ``u_wgt_in/g_west[4].column_data[121]``, and +11.91 ps of hold at FF, from
+r22), because they only shift and the tile registers ignore them while ``scan_en`` is low. Their hold is checked. In
+run r22 the worst slack of the top over all paths, both modes and every corner was +16.54 ps of setup at SS, from
+``wgt_data[968]`` to ``u_wgt_in/g_west[7].column_data[72]``, and +11.91 ps of hold at FF, from
 ``u_wgt_in/g_west[5].column_data[96]`` QN to ``u_sampler/g_bank[0].u_candidate_bank/stage[7][11]`` SI.
 
 The tile's ports all face the spine, and each has 65% of the period outside the tile and 35% inside, counted from the
@@ -346,7 +341,7 @@ tile's own mean arrival.
      - 722.15 ps
      - 6,500 ps
 
-In run r20 the tile's worst setup slack was +15.8 ps at SS after Vt recovery and its worst hold slack +9.0 ps at FF.
+In run r22 the tile's worst setup slack was +15.8 ps at SS after Vt recovery and its worst hold slack +9.0 ps at FF.
 
 Reset
 -----
@@ -368,7 +363,7 @@ low in functional operation.
      - Low from the first clock edge at which ``rst_n`` is sampled low through the third cycle in which it is high
        again
    * - ``req_ready``
-     - High within 8 cycles after ``rst_n`` rises. In the four-state simulation of run r21 (8 cycles of reset, idle
+     - High within 8 cycles after ``rst_n`` rises. In the four-state simulation of run r22 (8 cycles of reset, idle
        inputs) it rose at the fourth edge after ``rst_n`` rose.
    * - ``wgt_ready``
      - High only after a START has been taken
@@ -393,18 +388,18 @@ Each level has eight chains, from ``scan_in[i]`` to ``scan_out[i]``.
 In the tile the flops are sorted by height into eight bands of equal count, chain 0 at the bottom, and each band is
 threaded east to west. On the tile's south edge the scan inputs ``scan_in[0]`` to ``scan_in[7]`` lie at x = 72.156 to
 74.172 um, in the last 6 um at the east end, and the scan outputs ``scan_out[0]`` to ``scan_out[7]`` at x = 5.340 to
-7.356 um near the west end, each group in chain order from west to east at a step of 0.288 um (run r20).
+7.356 um near the west end, each group in chain order from west to east at a step of 0.288 um (run r22).
 
 At the top, chain i runs through the top's own band i, then through chain i of every tile, column by column from the
 east with the lower tile first (``u_tile_15``, ``u_tile_7``, ``u_tile_14``, ``u_tile_6`` and so on to ``u_tile_0``).
 Each hop into the next column runs from the scan outputs at the west end of one tile to the scan inputs at the east end
-of the next, which face them across the channel between the tile columns (9.976 to 10.024 um in run r21) on the other
+of the next, which face them across the channel between the tile columns (9.976 to 10.024 um in run r22) on the other
 side of the spine. A lockup latch (``DLLx1``) follows each tile, because the tile's registers are clocked later than
 the next ones, and holds its bit for half a cycle without adding a shift cycle. The last latch opens only at the
 falling edge, so a rising-edge scan register beside the port (``scan_tail_i``) drives ``scan_out[i]`` and adds one
 cycle.
 
-.. list-table:: Chains of ``smp_top``, from the scan shift simulation of run r21
+.. list-table:: Chains of ``smp_top``, from the scan shift simulation of run r22
    :header-rows: 1
    :widths: 10 16 18 12 20 24
 
@@ -464,18 +459,18 @@ cycle.
      - inverted
 
 Each chain also holds 16 lockup latches. With the tile's final netlist in every tile, the eight chains hold 70,645
-flops and 128 latches (run r21). The tile alone has 3,994 flops in chains of 499, with 500 in chains 3 and 7 (run
-r20), and each of its chains inverts where its length is odd. A full load of the top takes 8,843 shift cycles,
-88.43 us at 10 ns (run r21).
+flops and 128 latches (run r22). The tile alone has 3,994 flops in chains of 499, with 500 in chains 3 and 7 (run
+r22), and each of its chains inverts where its length is odd. A full load of the top takes 8,843 shift cycles,
+88.43 us at 10 ns (run r22).
 
 ``scan_en`` is not registered. It runs to the scan enable of every flop, the test enable of every clock gate and the
 ``scan_en`` pin of every tile, so it must settle within one 10 ns shift cycle. The layout flow therefore gives paths
 from ``scan_en`` nine functional periods in functional mode, which lets it repair the shift paths for hold at
 1.111 ns. That exception rests on the shift mode, which leaves ``scan_en`` free and times its tree with its port budget
 at the 10 ns shift clock at both levels (5,000 ps at the top, 6,500 ps at the tile). Timed so, ``scan_en`` has
-+2,170.8 ps of setup at SS and +21.3 ps of hold at FF in the tile (the tile of run r20, read again in run r21), and
-+2,193.4 ps (at ``u_tile_7/scan_en``) and +37.9 ps in the top through the tiles' views (run r21). Flat, through every
-tile's netlist, it has +2,121.8 ps and +39.8 ps (run r21). You must hold ``scan_en`` low in functional operation and
++2,170.8 ps of setup at SS and +21.3 ps of hold at FF in the tile, and
++2,193.4 ps (at ``u_tile_7/scan_en``) and +37.9 ps in the top through the tiles' views. Flat, through every
+tile's netlist, it has +2,121.8 ps and +39.8 ps (all run r22). You must hold ``scan_en`` low in functional operation and
 give it the budget above in shift.
 
 Tile timing views
@@ -493,7 +488,7 @@ netlist and extracted wires, each tile's clock tree hanging on the top's tree, o
 corner. Sign-off's
 own timing of the top reads the views as they are.
 
-.. list-table:: Timing of ``smp_top`` through the tile views and flat, run r21
+.. list-table:: Timing of ``smp_top`` through the tile views and flat, run r22
    :header-rows: 1
    :widths: 40 30 30
 
@@ -501,8 +496,8 @@ own timing of the top reads the views as they are.
      - Sign-off, tile views
      - Flat timing
    * - Setup at SS, functional mode
-     - +4.47 ps
-     - -1.9 ps, fails
+     - +16.54 ps
+     - +10.1 ps
    * - Hold at FF, functional mode
      - +11.91 ps
      - +9.0 ps
@@ -513,13 +508,16 @@ own timing of the top reads the views as they are.
      - +11.9 ps
      - +9.0 ps
 
-The flat timing of run r21 fails setup at SS in functional mode by 1.9 ps on two weight inputs, from ``wgt_data[825]``
-and ``wgt_data[824]`` to ``u_wgt_in/g_west[4].column_data[121]`` and ``[120]``, which sign-off reads at +4.47 ps
-through the tile views. The flat run timed 149,480 endpoints in functional mode and 221,074 in shift mode, where
-``scan_en`` is timed. If you time the chip with the top's netlist and the tile's views, expect the views to read setup
-kinder than the flat result, by 6.4 ps in run r21 (+4.47 against -1.9 ps). To time through the tiles yourself,
-read the top's SPEF first and then the tile's SPEF into every tile instance, because a net read at the top replaces what
-a tile has added to it.
+In run r22 the worst setup of the flat timing is sign-off's worst path, from ``wgt_data[968]`` to
+``u_wgt_in/g_west[7].column_data[72]``, at +10.1 ps against sign-off's +16.54 ps. The 6.4 ps between them lie wholly in
+the input budget's reference pin. The SDC counts each budget from the register nearest the mean clock arrival, with the
+tiles and SRAMs left out, and sign-off finds ``u_req_parse/g_row[1].scale_value[18]`` (late arrival 976.7 ps at SS). In
+the flat run the tiles are cells, so their registers enter the mean and the reference becomes
+``u_tile_7/u_post/bank_sum[166]`` (983.1 ps); the data path and the capture clock are equal. The flat run timed 149,480
+endpoints in functional mode and 221,074 in shift mode, where ``scan_en`` is timed. If you time the chip with the
+top's netlist and the tile's views, use the plain SDC of the hand-off, which names sign-off's reference pin. To time
+through the tiles yourself, read the top's SPEF first and then the tile's SPEF into every tile instance, because a net
+read at the top replaces what a tile has added to it.
 
 Vt mix
 ------
@@ -529,7 +527,7 @@ after Vt recovery, with setup and hold still met. Vt recovery moves cells outsid
 to LVT, where the paths through them keep 15 ps of setup slack at SS. The three Vt of a cell share one layout, so no
 wire changes.
 
-.. list-table:: Vt mix, runs r20 (tile) and r21 (top)
+.. list-table:: Vt mix, run r22
    :header-rows: 1
    :widths: 28 14 14 14 30
 
@@ -549,33 +547,33 @@ wire changes.
      - 69.34%
      - 1.3680 mW
    * - ``smp_top`` (53,133 cells)
-     - 0.87%
-     - 9.53%
-     - 89.61%
-     - 1.3082 mW
+     - 1.07%
+     - 10.05%
+     - 88.88%
+     - 1.3099 mW
 
-Counted as the Vt-mix report of ``make handoff`` counts, the tile's databases of run r20 give 0.0745 mW of leakage at
+Counted as the Vt-mix report of ``make handoff`` counts, the tile's databases of run r22 give 0.0745 mW of leakage at
 TT before recovery (22.8% SLVT, 67.8% RVT) and 0.0114 mW after it. The top's leakage in the table includes its ten
-SRAMs. On run r21's databases the Vt-mix report of ``make handoff`` gives 0.0790 mW for the top's own cells before
-recovery (13.0% SLVT, 69.3% RVT) and 0.0192 mW after it. That figure counts the top's own cells alone, with the tiles
+SRAMs. On run r22's databases the Vt-mix report of ``make handoff`` gives 0.0790 mW for the top's own cells before
+recovery (13.0% SLVT, 69.3% RVT) and 0.0209 mW after it. That figure counts the top's own cells alone, with the tiles
 and SRAMs left out, so the whole block draws the top's own leakage, sixteen times the tile's and the SRAMs' 1.289 mW:
-2.560 mW before and 1.491 mW after recovery in run r21 (estimates, since the SRAM view is typical only).
+2.560 mW before and 1.492 mW after recovery in run r22 (estimates, since the SRAM view is typical only).
 
 Known limits
 ------------
 
-These margins are thin or are not yet checked on the current commit:
+These margins are thin, or the checks behind them are partial:
 
-- The top's figures of this guide come from run r21, the tile's from run r20, whose tile r21 reused, and others from
-  the runs named with them. Run r21 took up run r20's build at the top's fill stage, so it is not one ``make signoff``
-  from a clean checkout.
-- The flat timing of run r21 fails setup at SS by 1.9 ps on two weight inputs, as described under Tile timing views.
+- Run r22 was made in two sittings, since it is longer than one allows: the stages up to the top's global route at
+  commits that equal the released flow in all that those stages read, and the rest at the released flow.
+- The flat timing reads the weight inputs 6.4 ps worse than sign-off, from another reference pin, as described under
+  Tile timing views.
 - The last hold fixes are a buffer ECO on the routed top, ahead of the Vt stage, in two rounds, and each round routes
-  the top again from every net's guides. In run r21 the first round put 102 buffers ahead of 85 endpoints and the
+  the top again from every net's guides. In run r22 the first round put 102 buffers ahead of 85 endpoints and the
   second 3 buffers ahead of 3 endpoints, 105 in all. The second round's route moved hold elsewhere and left one
   endpoint under the ECO's 12 ps margin (+7.3 ps in the flow), which the Vt stage then raised to +11.9 ps.
-- The worst data slew at SS was 306.1 ps against the limit of 320 ps in run r21, at ``u_bitmap/_4225_/A2``.
-- DRC ran on the 448 windows of 2,240 that the tool draws in run r21, with no marker there, and not on the whole die.
+- The worst data slew at SS was 306.1 ps against the limit of 320 ps in run r22, at ``u_bitmap/_4225_/A2``.
+- DRC ran on the 448 windows of 2,240 that the tool draws in run r22, with no marker there, and not on the whole die.
 - Two SRAM pair corners stay outside the 10 ps window after the Vt tuning, as described under Clock.
 - Power and IR drop rest on the SRAM's typical-only view and are estimates.
 - The timing views carry no derate and assume a sharp clock edge, as described above.

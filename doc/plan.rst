@@ -155,13 +155,13 @@ area at 62% utilization. The width is eight tiles, seven 9.990 um channels and t
 tiles, the 129.870 um spine and two 1.890 um margins, so the die is 695.974 x 319.410 um (2.18:1), an area of
 222,301.1 um\ :sup:`2`. The top implementation guide gives each of these sizes with its reason.
 
-Release 1.0 is declared on run r18, tag ``v1.0``: the RTL, constraints, flow and limits of commit 0ebc3a6, whose
-``make signoff`` from a clean checkout gave SIGNOFF PASS with ``--release`` at both levels (28 checks for
-``smp_tile``, 30 for ``smp_top``) and passed every own check. The tag adds changes to documents alone. What is closed
-and open at the release is listed in the README's section Release 1.0. Run r19, ``make signoff`` of commit 609fac3
-after the tag, whose build differs only by a second hold ECO round on the routed top, gave SIGNOFF PASS with
-``--release`` at both levels and passed every own check, with the top's hold at FF at +12.16 ps; no release is declared
-on it.
+Release 1.0 is declared on run r18: the RTL, constraints, flow and limits of commit 0ebc3a6, whose ``make signoff``
+from a clean checkout gave SIGNOFF PASS with ``--release`` at both levels (28 checks for ``smp_tile``, 30 for
+``smp_top``) and passed every own check. Release 1.1 is declared on run r22: the RTL, constraints, flow and limits of
+commit 921f4d3, which repair three faults of release 1.0 (a late ``list_clear`` at the tile, the top's views over the
+input slew, the tile's scan pins against the top's chain order). Its ``make signoff`` gave SIGNOFF PASS with
+``--release`` at both levels and passed every own check, and ``make handoff`` ran on its tree. What is closed and
+open at each release is listed in the README's release sections.
 
 .. list-table::
    :header-rows: 1

@@ -120,11 +120,50 @@ passed.
      - 448 of 2,240 windows, 3,201 s
 
 The own checks (reset simulation, mutant proofs, flat timing, scan shift through 8 chains of the tile and of the top,
-``check_placed.py``, Vt mix) all passed. ``runs/signoff.csv`` holds this run's recorded figures. The other figures of
-the top's sign-off report (clock slew, port skew, data slew) were not read into this record before it was written.
+``check_placed.py``, Vt mix) all passed. ``runs/signoff.csv`` holds this run's recorded figures. Further figures of the
+sign-off reports, read after the run; each equals r21's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``smp_tile``
+     - ``smp_top``
+   * - Clock slew at TT
+     - 38.743 ps, 0 of 3,994 pins over
+     - 28.303 ps, 0 of 6,869 pins over
+   * - Port registers from the mean arrival, func
+     - 16.4 ps at SS, 14.5 ps at TT, 13.4 ps at FF
+     - 28.9 ps at SS, 26.1 ps at TT, 25.0 ps at FF
+   * - Worst data slew, worst capacitance
+     -
+     - 306.1 ps at SS (``u_bitmap/_4225_/A2``), 14.09 fF at FF
+   * - IR drop
+     - ``VDD`` 0.230%, ``VSS`` 0.249%
+     - ``VDD`` 0.503%, ``VSS`` 0.609%
+
+The flat timing's worst setup path (+10.1 ps) is sign-off's worst path (+16.54 ps), from ``wgt_data[968]`` to
+``u_wgt_in/g_west[7].column_data[72]``. Both reports were read side by side: the data path after the input delay and
+the capture clock are equal to 0.1 ps, and the input delay's reference pin differs. Sign-off's is
+``u_req_parse/g_row[1].scale_value[18]`` at 976.7 ps (late, SS); the flat run's is ``u_tile_7/u_post/bank_sum[166]``
+at 983.1 ps, since with the tiles as cells their registers count in the mean arrival that the SDC's procedure takes.
+That is the whole gap of 6.4 ps. r21's gap, on ``wgt_data[825]``, was also 6.4 ps; its reports were not read for this.
 
 Hand-off
 --------
 
-``make handoff`` was started on this tree at 14:22, at commit 921f4d3 (which changes only the hand-off rules and
-documents), and had not ended when this record was written. Its result is not part of this record.
+``make handoff`` ran on this tree at commit 921f4d3, which changes only the hand-off rules and documents against
+64a95c0. The first call, at 14:22, wrote the top's views (one corner a session) and stopped with the end of the
+sitting in the plain-SDC check. The second call, at 15:01, kept those views, which are newer than the final top, and
+ended at 15:15 with exit 0 (14 minutes).
+
+- ``scripts/check_view_slew.py``: the top's views vary with the input slew in 2,202 of 2,202 setup tables at each
+  corner, the tile's in 314 of 314 (``req_data[0]`` rising setup at SS: -653.77 ps at 10 ps, -600.62 ps at 320 ps).
+- Plain SDC against sign-off: 8 passed, 0 failed, every difference 0.000 ps; ``scan_en`` in shift mode: tile setup
+  +2,170.8 ps at SS and hold +21.3 ps at FF, top +2,193.4 ps and +37.9 ps.
+- Both GDS files of the hand-off have the SHA-256 that sign-off's report lists for ``6_final.gds``; the top's
+  ``6_final.odb`` and the tile's views too.
+- The tile's fast view gives ``cand_valid`` 238.1 ps of clock-to-output at the smallest load against 436.8 ps in the
+  slow view, so the corners were not mixed.
+- Vt-mix reports: ``runs/r22_vt_mix.rst``. Top after recovery: SLVT 1.1%, RVT 88.9% of 53,133 cells, top's own
+  leakage 0.0209 mW at TT (0.0790 mW before), whole design 1.492 mW (estimate).

@@ -364,7 +364,8 @@ Overflow and DRC are blank where the run stopped before global or detailed routi
      - dfba793, e79b906, 64a95c0
      - both
      - ``make signoff`` from a clean checkout in two sittings (the second from the top's detailed route on, at
-       64a95c0): SIGNOFF PASS with ``--release`` at both levels, every own check passed, exit 0
+       64a95c0): SIGNOFF PASS with ``--release`` at both levels, every own check passed, exit 0; ``make handoff`` at
+       921f4d3, exit 0; release 1.1
      - +16.5
      - 0.0
      - +11.9

@@ -111,7 +111,9 @@ export VT_FIX = 1
 # Sign-off times the input budgets from the routed clock's mean arrival and
 # read setup 6.6 ps worse there than the flow (run r08b). The flat timing read
 # the weight inputs 12.0 ps worse than the flow (run r21: flow +10.1 ps,
-# sign-off +4.5 ps, flat -1.9 ps at wgt_data[825]; the cause is not traced).
+# sign-off +4.5 ps, flat -1.9 ps at wgt_data[825]). The flat timing counts
+# the input budgets from a tile register, 6.4 ps later than sign-off's
+# reference (run r22).
 # At 22 ps the same database gave flat +10.1 ps with 588 cells faster (trial
 # t21) against 94 at 10.
 export VT_FIX_SETUP_MARGIN = 22
