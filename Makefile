@@ -9,7 +9,7 @@ TILE_PLACED = build/smp_tile/results/asap7/smp_tile/base/3_place.odb
 TOP_SYNTH = build/smp_top/results/asap7/smp_top/base/1_2_yosys.v
 
 .PHONY: signoff signoff-build signoff-levels signoff-own handoff vt-report flat-timing scan-final check-final vt-final
-.PHONY: all help model-test tables tables-check cases bench mutants formal-mutants coverage early vt-mix check-tile reset-sim scan-tile ci ci-sources ci-flow
+.PHONY: all help model-test tables tables-check cases bench mutants formal-mutants fault-runs coverage early vt-mix check-tile reset-sim scan-tile ci ci-sources ci-flow
 
 all: tile-place top-place
 
@@ -55,6 +55,11 @@ mutants:
 formal-mutants:
 	python3 tests/formal/run_mutant_proofs.py build/formal
 
+# Known one-line faults, each against the bench runs that must catch it, after a self-test on a fault that changes nothing
+fault-runs:
+	python3 scripts/fault_runs.py --selftest
+	python3 scripts/fault_runs.py
+
 coverage:
 	signoff run signoff/smp_tile.toml --only coverage -j $(SIGNOFF_CORES) --out build/signoff/smp_tile.coverage
 	signoff run signoff/smp_top.toml --only coverage -j $(SIGNOFF_CORES) --out build/signoff/smp_top.coverage
@@ -94,7 +99,7 @@ ci:
 	echo "ci: source checks exit $$sources, flow exit $$flow"; \
 	test $$sources -eq 0 -a $$flow -eq 0
 
-ci-sources: tables-check model-test reset-sim formal-mutants bench mutants coverage
+ci-sources: tables-check model-test reset-sim formal-mutants fault-runs bench mutants coverage
 
 ci-flow: check-tile scan-tile early
 

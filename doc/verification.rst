@@ -307,6 +307,30 @@ Runs
      - S1, noise keyed by position.
      -
 
+Extra run
+~~~~~~~~~
+
+The twelve runs of the design description are the most that sign-off takes there, and none of them reads the upper
+words of a bitmap bank. The sign-off configuration of the top therefore names the same bench once more as an extra bench,
+with one run. Its runs count for mutants and coverage, but not at a release.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 13 45 27 15
+
+   * - Run
+     - Stimulus
+     - Covers
+     - Figures
+   * - ``bitmap_clear``
+     - A row pair at H = 128, V = 64 whose HISTORY sets the 64 bits of word 255 of bank 0 in both rows (IDs 32,640 to
+       32,703, at or above its V). Then a row pair at H = 128, V = 32,704 with a new CONFIG for both rows, so its last
+       group reads that word. Every token of a row has the same negative sum and differs only by its column scale, and
+       a factor of 0.5 lifts K/2 history tokens per row, one per tile. The generator checks that no ID of word 255 is
+       a candidate, and that with those 64 bits left set each row would give another token.
+     - A CONFIG clears every word of its row's banks, the last one included.
+     -
+
 Running the bench
 -----------------
 
@@ -324,6 +348,9 @@ To run it yourself, build it with Verilator and the SRAM model that writes plain
        tb/models/fakeram_256x128.sv $FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v \
        tb/smp_top_tb.sv
    build/tb/obj/Vsmp_top_tb +test=stress +seed=7
+   build/tb/obj/Vsmp_top_tb +test=bitmap_clear
+
+``signoff run signoff/smp_top.toml --only mutants`` and ``--only coverage`` run the extra run as well.
 
 Results
 -------
@@ -391,6 +418,31 @@ The seconds below are each run's own simulation time.
 The throughput goal holds with ``group_cycles - hidden_size/2`` = 1, and the worst latency, 197 cycles in ``latency``,
 is within the limit of 360.
 
+The extra run ``bitmap_clear`` passes on the RTL in 35,296 cycles and 5.4 s of simulation (Verilator 5.046, K = 8). The
+mutant and coverage runs of the sign-off command ran it with the twelve, and the mutant draw and the coverage figures
+below did not change with it.
+
+Known faults
+~~~~~~~~~~~~
+
+``scripts/fault_runs.py`` (``make fault-runs``, part of ``make ci``) builds the bench on a copy of the RTL with one line
+replaced, for each fault in its table, and requires the runs named there to end in ``BENCH FAIL``, while the same runs
+pass on the RTL as it stands. Its self-test replaces the line with itself plus a comment and must find that fault not
+caught. These faults lie outside the sign-off command's mutant draw.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 25 45
+
+   * - Fault
+     - Run
+     - Result
+   * - ``rtl/smp_bitmap.sv`` line 112: the clear ends at count 0xFE instead of 0xFF, so word 255 of each bank keeps its
+       bits
+     - ``bitmap_clear``
+     - ``BENCH FAIL`` at token 2: row 0 gives ID 32,701 (log-probability 0xBFDA3500) where the model gives ID 30,562,
+       as the generator foresaw for a bitmap that keeps word 255. The same fault on row 1 alone fails at token 3.
+
 In an earlier sign-off run the twelve runs covered 99.4% of the RTL's lines and 99.2% of its branches. The latest
 mutant run caught 30 of 30 mutants over all modules and 18 of 20 in control logic (bars 85% and 70%). The survivors are:
 
@@ -424,10 +476,12 @@ mutant run caught 30 of 30 mutants over all modules and 18 of 20 in control logi
 Limits
 ------
 
-The runs use H of 128 and 256 and V up to 4,096, to keep all twelve within the time that sign-off allows. Larger sizes
-change only counters and addresses: every activation address is written by the 512-beat ACT of ``malformed``, but only
-the first 256 are read, and the highest token ID seen at the output is 131,071 from a row without candidates. Scan is not
-exercised here. The tile ports are checked at their own edge by the tile testbench below. The bench checks no cycle counts of the block's
+The twelve runs use H of 128 and 256 and V up to 4,096, to keep them within the time that sign-off allows, so they read
+only words 0 to 31 of bank 0 of each row's bitmap. The extra run ``bitmap_clear`` reaches V = 32,704 and reads all 256
+words of bank 0. No run reads banks 1 to 3 (IDs from 32,768 up), which a clear drives with the same address and
+enables as bank 0. Larger sizes change only counters and addresses: every activation address is written by the
+512-beat ACT of ``malformed``, but only the first 256 are read, and the highest token ID seen at the output is 131,071
+from a row without candidates. Scan is not exercised here. The tile ports are checked at their own edge by the tile testbench below. The bench checks no cycle counts of the block's
 internal timing, such as the delay from a START to the opening of the weight stream, beyond the figures it prints.
 
 Tile testbench

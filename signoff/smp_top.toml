@@ -31,6 +31,13 @@ lef = "$tile_lef/smp_tile.lef"
 gds = "build/smp_tile/results/asap7/smp_tile/base/6_final.gds"
 lib = { slow = "$tile_views/smp_tile_slow.lib", typical = "$tile_views/smp_tile_typical.lib", fast = "$tile_views/smp_tile_fast.lib" }
 
+# The top bench again, for cases beyond the twelve runs of design.json: a row pair at V = 32,704 reads word 255
+# of a bitmap bank, which the release runs do not reach
+[[extra_bench]]
+top = "smp_top_tb"
+files = ["tb/smp_top_tb.sv"]
+plusargs = ["+test=bitmap_clear"]
+
 [[allow]]
 what = "latch"
 names = ["scan_lockup_*"]

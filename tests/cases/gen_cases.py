@@ -1052,6 +1052,45 @@ def run_same_seed():
     case.finish()
 
 
+def run_bitmap_clear():
+    case = Case("bitmap_clear", 13)
+    hidden = 128
+    routing = dict(repeat=1, column_mask=0, own_scales=1, w_neg=255, s_exp_lo=127, s_exp_span=1)
+    lift = dict(factor=fp32(0.5), reciprocal=fp32(2.0))
+
+    # A CONFIG clears all 256 words of its row's banks. A row pair at V = 64 sets the 64 bits of word 255 of bank 0 in
+    # both rows (IDs 32,640 to 32,703, at or above its V, so no token of it reads them). The next row pair's CONFIG
+    # clears both rows, and it runs at V = 32,704, whose last group reads that word. Factor 0.5 lifts K/2 history
+    # tokens per row, one per tile, so half of each row's candidates are the best of the tokens not penalized. The
+    # generator checks that no ID of word 255 is a candidate, and that the tokens differ where those 64 bits are left
+    # set, so a clear that stops short of the last word changes the output.
+    stale = list(range(255 * 128, 255 * 128 + 64))
+    case.pair(case.mix(hidden, 64), full_rows(case), fresh_acts(case, hidden), (stale, stale))
+    vocab = 255 * 128 + 64
+    mix = case.mix(hidden, vocab, **routing)
+    rows = full_rows(case, **lift)
+    acts = fresh_acts(case, hidden, negative=0.0)
+    histories = []
+    for r in range(2):
+        chosen = case.rng.sample(range(16), K // 2)
+        histories.append([64 * case.rng.randrange(510) + 4 * tile + case.rng.randrange(4) for tile in chosen])
+    stale_model = copy.deepcopy(case.model)
+    tokens = case.pair(mix, rows, acts, histories)
+    for r in range(2):
+        assert set(histories[r]) <= set(case.candidates(r)), r
+        assert not set(stale) & set(case.candidates(r)), r
+    packets = []
+    for r in range(2):
+        packets += config_packet(r, rows[r]) + history_packet(r, histories[r] + stale) + act_packet(r, acts[r])
+    case.send(packets + start_packet(hidden, vocab), stale_model)
+    for beat in mix.beats():
+        stale_model.weight(beat)
+    kept = stale_model.tokens[-2:]
+    assert all(kept[r] != tokens[r] for r in range(2)), (kept, tokens)
+    case.notes.append(f"full clear: with word 255 left set the tokens would be {[f'{t:016x}' for t in kept]}")
+    case.finish()
+
+
 RUNS = {
     "workload": run_workload,
     "back_to_back": run_back_to_back,
@@ -1065,6 +1104,7 @@ RUNS = {
     "stress": run_stress,
     "next_pair": run_next_pair,
     "same_seed": run_same_seed,
+    "bitmap_clear": run_bitmap_clear,
 }
 
 
