@@ -17,7 +17,9 @@ The run took two sittings, since it is longer than one allows: commits dfba793 a
 route, then commit 64a95c0 from the top's detailed route on. The commits between change only the tile-views rule and
 the Vt stage's setup margin, which no stage built in the first sitting reads. `make handoff` on its tree (commit
 921f4d3, exit 0) wrote the hand-off views of both levels from the databases and GDS that sign-off read. See the
-section Release 1.1.
+section Release 1.1. Since then the top's sign-off configuration runs the bench once more as an extra bench, with the
+run `bitmap_clear`, and `make ci` runs the fault runs (commit 3de4f4d); RTL, constraints and flow are unchanged, and
+run r22's sign-off ran without that run.
 
 The design repairs three faults of release 1.0 (commit 2db043f):
 
@@ -40,7 +42,7 @@ RTL freeze is declared. The die outline is 695.974 x 319.410 um (2.18:1, 222,301
 
 | Target | Limit | Measured | Status | Source |
 |---|---|---|---|---|
-| Testbench on RTL, both levels | every run passes | 12 of 12 runs of the design bench pass, 7 s (`make bench`, commit cb02f79); the tile bench's 5 runs pass, among them `tile_clear_late`, which fails on the RTL before the `list_clear` repair, and `tile_reset_late` (signoff `coverage`, commit 2db043f) | closed | `make bench`; signoff coverage, commit 2db043f |
+| Testbench on RTL, both levels | every run passes | 12 of 12 runs of the design bench pass, 7 s (`make bench`, commit cb02f79); the top's extra run `bitmap_clear` (V = 32,704, 35,296 cycles, 5.4 s) passes, and fails on a clear that ends one word early (`make fault-runs`, commit 3de4f4d); the tile bench's 5 runs pass, among them `tile_clear_late`, which fails on the RTL before the `list_clear` repair, and `tile_reset_late` (signoff `coverage`, commit 2db043f) | closed | `make bench`; `make fault-runs` and signoff mutants, commit 3de4f4d; signoff coverage, commit 2db043f |
 | Coverage, top | 90% lines and branches | 99.4% lines, 99.2% branches | closed | signoff, run r22 |
 | Coverage, tile | 90% lines and branches | 98.6% lines, 97.8% branches | closed | signoff, run r22 |
 | Mutants, top | 26 of 30, 14 of 20 control | 30 of 30, 18 of 20; the two control survivors (104 and 107 of this draw) are proved equivalent at their readers, each proof failing on a control mutant (proofs `gate_reset` and `result_load`, 6 of 6 as expected, `doc/verification.rst`) | closed | signoff and the mutant proofs of `make signoff`, run r22 |
@@ -131,6 +133,9 @@ Known weaknesses, besides the open rows above:
   um that `pins.tcl` asks for, and `clk` lies one M5 track from `beat_data[42]`; in run r20b the router took 24 passes
   to clear one M5 spacing violation between `clk` and `cfg_data[11]`.
 - DRC runs on the windows that the tool draws (448 of 2,240).
+- No bench run reads bitmap banks 1 to 3 (IDs from 32,768 up), since that needs V above 32,768 and about 33,000
+  weight beats more; a clear drives them with the same address and enables as bank 0, whose 256 words
+  `bitmap_clear` reads.
 - The deck implements the kit's 2 um limit on M9 as two sizings of -1 um, so it flags only M9 wider than 4 um; the
   project's `check_placed.py` holds M8 and M9 supply shapes to 2 um instead. pdngen drops an M9 strap closer than
   about 3 um to the next, so a bump column has 8 um of M9 (r15: 10.8 um).
@@ -194,6 +199,7 @@ You need the machine's `signoff` command (the project's sign-off), OpenROAD-flow
 | `make model-test` | Reference model tests |
 | `make bench` | `signoff` lock, design and bench at both levels |
 | `make mutants`, `make coverage` | `signoff` mutants and coverage at both levels |
+| `make fault-runs` | The bench on copies of the RTL with one known faulty line each, whose named runs must fail, after a self-test |
 | `make formal-mutants` | Equivalence proofs of the top's two surviving control mutants, each beside a control mutant that must fail |
 | `make tile-place`, `make top-place` | Flow of a level to detailed placement (also `-synth`, `-floorplan`, `-cts`, `-route`, `-final`) |
 | `make top-ir` | Static IR drop of the placed top at the bumps |
