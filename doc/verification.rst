@@ -420,7 +420,9 @@ is within the limit of 360.
 
 The extra run ``bitmap_clear`` passes on the RTL in 35,296 cycles and 5.4 s of simulation (Verilator 5.046, K = 8). The
 mutant and coverage runs of the sign-off command ran it with the twelve, and the mutant draw and the coverage figures
-below did not change with it.
+below did not change with it. The sign-off command's gate simulation runs the twelve only. Run by hand on that check's
+build of the top's synthesized netlist (commit b871ecf, tiles as RTL), ``bitmap_clear`` passed from a random start and
+from all ones.
 
 Known faults
 ~~~~~~~~~~~~
