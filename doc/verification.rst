@@ -473,7 +473,10 @@ mutant run caught 30 of 30 mutants over all modules and 18 of 20 in control logi
        k-induction, with Yices on the merge and sampler from reset with ``scan_en`` low (``reads``), shows
        that the cut reads only bank entries that came in while ``done`` was high or the result was settled. The
        multiplier proof fails when the result register loads one cycle late, with ``done`` (``result_late``),
-       and the read check fails when a bank gets one pad too few (``reads_control``).
+       and the read check fails when a bank gets one pad too few (``reads_control``). These two controls run the
+       base case alone (SymbiYosys mode ``bmc`` at the same depth), since prove mode gives FAIL only from the base
+       case and its induction half, when it fails first, stops with a solver error while it writes its witness on
+       the multiplier's miter. An equivalent patch run as a control is reported as a failed check.
 
 Limits
 ------

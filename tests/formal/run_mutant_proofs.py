@@ -224,8 +224,18 @@ def run_proof(name, setup_name, patch_name, expected, build):
         log(f"FAIL {name}: {error}")
         return False
 
-    # Run the proof and read its verdict
-    shutil.copyfile(MUTANTS / f"{setup_name}.sby", folder / f"{setup_name}.sby")
+    # Run the proof and read its verdict. In prove mode SymbiYosys gives FAIL only from the base case, so a control
+    # that must fail runs the base case alone (mode bmc, same depth) where the engine is smtbmc: its induction half,
+    # run at the same time, stops with a solver error while it writes the witness of a failed induction step on the
+    # serial multiplier's miter, and whichever half ended first decided between FAIL and ERROR.
+    config = (MUTANTS / f"{setup_name}.sby").read_text()
+    if expected == "FAIL" and re.search(r"^smtbmc\b", config, re.M):
+        config, count = re.subn(r"^mode prove$", "mode bmc", config, flags=re.M)
+        if count != 1:
+            log(f"FAIL {name}: {setup_name}.sby has no single 'mode prove' line")
+            return False
+        log("  base case only (mode bmc)")
+    (folder / f"{setup_name}.sby").write_text(config)
     log(f"  sby {setup_name}.sby")
     try:
         result = subprocess.run(["sby", "-f", f"{setup_name}.sby"], cwd=folder, capture_output=True, text=True,
